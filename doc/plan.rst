@@ -1,0 +1,535 @@
+Canopy-TSE block specification
+==============================
+
+Canopy-TSE is the channelized ODU test-signal engine of one 400G line port.
+It generates GMP-mapped PRBS31 traffic for up to 128 channel numbers, of which
+at most 80 are live at once, in each of ``LANES`` 100G-class lanes, and it
+checks the same traffic when it comes back from the demultiplexer. The switch
+carries eight such engines, one for each line port.
+
+The block is closed as one flat level, ``canopy_tse``, on ASAP7 at 1.475 GHz
+(SS, 0.63 V, 100 C). There is no hardened partition, so flat timing across a
+hierarchy does not arise. The ports and registers are listed in
+:doc:`interface`, and the findings of the design review in
+:doc:`design_review`.
+
+Overview
+--------
+
+Each lane is an instance of ``tse_lane`` (``u_lane_0`` to ``u_lane_3``) and
+holds a generator and a checker that share no state. Both handle one word of
+16 bytes in every cycle of ``clk``, which is 188.8 Gb/s at 1.475 GHz. One APB3
+slave in the ``pclk`` domain serves all lanes through one bridge into the
+``clk`` domain.
+
+.. list-table:: Sizing parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Range
+     - Meaning
+   * - ``LANES``
+     - 4
+     - 2 to 4
+     - number of lanes, and so of throughput
+   * - ``SCAN_CHAINS``
+     - 2 * ``LANES`` + 2
+     - fixed by ``LANES``
+     - scan chains: two for each lane, one for the shared core logic, one for
+       the ``pclk`` domain
+
+Frames and the slot calendar
+----------------------------
+
+A lane sends frames of ``FRAME_WORDS`` words (``CTRL.frame_words``, 1 to
+1023, where 0 means 1024). Each word of a frame belongs to one calendar slot.
+The slot counter starts at slot 0 with the frame's first word and counts
+0, 1, ... 79, 0, 1, ... until the frame's last word, so a frame of 960 words
+visits every slot 12 times.
+
+The calendar has 80 entries of ``{valid, channel[6:0]}`` in two banks of
+flip-flops. The active bank drives traffic and the shadow bank is written by
+software. A word whose active entry is not valid is an idle word: it keeps its
+place in the frame, and the output shows ``gen_valid`` low. A channel number
+addresses its context directly, so any of the 128 numbers can be used.
+
+Frame pulse
+~~~~~~~~~~~
+
+``frame_pulse`` is shared by all lanes. It is registered at the north edge and
+sets a pending flag in each lane. A lane that is enabled (``CTRL.gen_enable``)
+and not inside a frame starts a new frame in the cycle after its pending flag
+is set, and clears the flag. A lane never cuts a frame short, and it never
+starts one without a pulse. This gives the following outcomes.
+
+* Pulses every ``FRAME_WORDS`` cycles give back-to-back frames with no gap.
+* A pulse that comes while a frame is still being sent is kept pending, and
+  the next frame starts right after the current one ends.
+* A pulse that comes while one is already pending is dropped and sets
+  ``STATUS.pulse_overrun``.
+* A missing pulse leaves the lane idle after the frame's last word, with
+  ``gen_valid`` low, until the next pulse.
+
+The spare cycles of a frame period, which is the pulse interval minus
+``FRAME_WORDS``, are the cycles that a stalled multiplexer may take in a later
+revision without losing a word of any frame. With 80 channels of one slot
+each, ``FRAME_WORDS`` = 960 and pulses every 961 cycles leave one spare cycle
+a frame.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Cycles below are counted in rising edges of ``clk``.
+
+* ``frame_pulse`` sampled high at edge *k* sets the lane's pending flag at
+  edge *k* + 1. An idle lane issues slot 0 of the new frame at edge *k* + 2.
+* Every issued word reaches the output registers exactly 7 edges after it is
+  issued, so ``gen_frame_start`` of that frame is high after edge *k* + 9.
+  The generator latency from calendar slot to output word is therefore 7
+  cycles, against a limit of 8.
+* Words of a frame are issued on consecutive edges.
+
+Calendar swap
+~~~~~~~~~~~~~
+
+Software writes the shadow bank and then writes ``SWAP.request``. The request
+is accepted at the next frame start (frame *f*) and applied at the frame start
+after it (frame *f* + 1): the two banks exchange, so the shadow bank then holds
+the previous active calendar, and the word of slot 0 of frame *f* + 1 already
+uses the new active bank. ``STATUS.swap_pending`` is high from the request
+until the swap is applied. A write to the shadow bank, to the generator's
+staging registers or to ``SWAP`` while a swap is pending ends with PSLVERR and
+changes nothing.
+
+The one frame between acceptance and application lets the multiplexer learn a
+resized channel's Cm one frame ahead (see `Live resize`_).
+
+GMP mapping
+-----------
+
+Each channel has programmed rate fields (see :doc:`interface`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``W``
+     - 10
+     - words of the channel in each frame (1 to 1023)
+   * - ``q``
+     - 5
+     - floor(Cm_base / W), 0 to 16
+   * - ``r``
+     - 10
+     - Cm_base mod W
+   * - ``cm_base``
+     - 16
+     - Cm_base = q * W + r, the payload bytes of the channel's frame
+   * - ``frac``
+     - 16
+     - the fractional part of Cn, in units of 2^-16 byte a frame
+
+Software computes ``q``, ``r`` and ``cm_base``, so that the lane needs no
+divider or multiplier. Nothing checks that they agree.
+
+Cn accumulator and Cm
+~~~~~~~~~~~~~~~~~~~~~
+
+At the channel's first word of each frame, the lane adds ``frac`` to the
+channel's 16-bit Cn accumulator. The carry out is ``d_next``, and it decides
+the Cm of the channel's next frame, Cm = cm_base + d_next. The ``d_next``
+decided in the previous frame becomes ``d``, the adjustment of the current
+frame. Because Cm is decided one frame ahead, every word of a frame carries on
+``gen_cm`` the Cm of the channel's next frame (cm_base + d_next), which the
+multiplexer writes into the justification overhead.
+
+Word-level sigma-delta
+~~~~~~~~~~~~~~~~~~~~~~
+
+Within a frame, the word step uses
+
+* r' = r + d and q' = q, except that r' = 0 and q' = q + 1 when r + d
+  equals ``W``;
+* an accumulator ``acc`` of 10 bits that is 0 before the channel's first word
+  of the frame.
+
+At each word of the channel, sum = acc + r' (11 bits). If sum >= ``W``, the
+word carries q' + 1 payload bytes and acc becomes sum - ``W``. Otherwise it
+carries q' bytes and acc becomes sum. Both results are kept to 10 bits. Over
+``W`` words the frame carries exactly q' * W + r' = Cm bytes.
+
+A word can carry at most 16 bytes. Where q' or q' + 1 exceeds 16, which
+happens only when cm_base + 1 exceeds 16 * ``W`` with a non-zero fraction or
+with ``q`` above 16, the word carries 16 bytes and the sticky status bit
+``STATUS.gen_rate_error`` (``STATUS.chk_rate_error`` in the checker) is set.
+The frame then carries fewer bytes than its Cm. ``W`` = 0 is outside the range,
+and the lane then applies the rule above as written.
+
+A channel that receives more or fewer than ``W`` words in a frame is mapped by
+the same rule, word by word, and its frame carries a byte count other than Cm.
+
+Word layout
+~~~~~~~~~~~
+
+A word with *n* payload bytes carries them in bytes 0 to *n* - 1 and stuff
+bytes of value 0x00 in bytes *n* to 15. Byte 0 is bits 127:120 of the lane's
+slice of ``gen_data`` (``gen_data[128*L+127 -: 128]`` for lane *L*), and the
+most significant bit of a byte is sent first.
+
+PRBS31 sequence
+---------------
+
+The sequence is the 2^31 - 1 test sequence of ITU-T O.150, section 5.8: the
+polynomial x^31 + x^28 + 1, with the output inverted. The lane keeps each
+channel's 31-bit state ``S``, where ``S[0]`` is the newest sequence bit and
+``S[30]`` the oldest. One step makes the next bit u = S[27] xor S[30] and
+shifts it in, S = {S[29:0], u}. The bit that is sent is not u.
+
+A word whose start state is ``S`` and that carries *n* payload bytes sends the
+8*n* bits of the next 8*n* steps, the first of them in bit 127. The
+channel's state after the word is the state after those 8*n* steps. A word
+with no payload bytes leaves the state alone.
+
+Channel restart and seed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each generator context has a restart-pending flag in flip-flops. Software sets
+it by writing ``RESTART`` with the channel and ``gen`` bit, and a core reset
+sets every flag. The flag is taken, and cleared, when the channel's first
+word of a frame is issued, so a restart requested in mid-frame waits for the
+next frame and never breaks the mapping of the frame in flight. Requests that
+repeat before the restart is taken make one restart.
+
+A restart loads the state from ``SEED`` (bits 30:0), and a seed of 0, which
+would lock the sequence at zero, is replaced by 0x7FFFFFFF. It keeps the Cm
+that was signalled for the frame (``d`` = ``d_next``) and continues the Cn
+accumulator. A restart that a core reset requested also clears ``d``, ``d_next``
+and the Cn accumulator before the frame's first step, so that every context
+starts from a known value whatever the memory held. Software must not change
+``SEED`` while a restart is pending.
+
+Live resize
+~~~~~~~~~~~
+
+A channel changes its rate fields while it runs through a staging register of
+one channel (``GEN_STAGE_CH`` with its valid bit, ``GEN_STAGE_LO`` and
+``GEN_STAGE_HI``) together with a calendar swap:
+
+1. Software writes the new calendar into the shadow bank and the staged
+   channel's new rate fields into the staging registers, then writes
+   ``SWAP.request``.
+2. At the next frame start (frame *f*) the request is accepted. Through frame
+   *f* the staged channel still maps its bytes with its old ``W``, ``q`` and
+   ``r``, but its Cn step at its first word uses the staged ``frac`` and its
+   words carry cm_base(staged) + d_next on ``gen_cm``.
+3. At the start of frame *f* + 1 the calendar swaps, and from then the staged
+   channel uses the staged rate fields. They are written into the rate memory
+   during that frame, and the staging valid bit clears at the start of frame
+   *f* + 2.
+
+So the first frame under the new rate carries exactly the Cm that was
+signalled for it.
+
+The checker has its own staging registers (``CHK_STAGE_*``). Writing
+``CHK_STAGE_CH`` with its arm bit arms them, and they take effect at the next
+received frame start. When software arms both sides in the same frame, away
+from its last few words, both change at the same frame and no frame of the
+channel goes unchecked. When the two change at different frames, one frame of
+that channel arrives with a Cm that the checker's rate does not accept, which
+counts one Cm error, takes the channel out of sync for that frame, and
+resynchronizes it in the next.
+
+Generator pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - G0
+     - frame control, slot counter, active calendar read, first-word flag of
+       the channel in this frame, restart flag taken
+   * - G1
+     - read address to the rate and state memories
+   * - G2
+     - memory read data registered beside the memories, staging overrides,
+       bypass selects from channel compares
+   * - G3
+     - the loop: context bypass, frame update, accumulate and compare, jump
+       select, result register
+   * - G4
+     - write-back to the state memory, 128-bit sequence expansion of the
+       word's start state
+   * - G5
+     - byte packer
+   * - G6
+     - output registers at the south edge
+
+A channel can own consecutive words, so its context may change in every cycle.
+The loop in G3 closes in one cycle: all 17 jump networks (0 to 16 bytes)
+work in parallel from the bypassed state, the 17-way select by q' runs
+alongside the accumulator, and the carry then only chooses between the q' and
+q' + 1 results. The context written by a word is taken by later words of the
+same channel from the in-flight result registers, never from the memory, until
+it has been written; the memory never sees a read and a write of one address in
+the same cycle.
+
+Checker
+-------
+
+The checker mirrors the generator. C0 registers the inputs at the west edge,
+C1 and C2 read the checker context, C3 runs the same loop, C4 expands the
+expected sequence and compares the payload bytes, and the following stages
+count errored bits, update the sync state, the error counter and the event
+ring.
+
+A word with ``chk_valid`` low is ignored, but a word with ``chk_frame_start``
+high starts a new received frame whether it is valid or not. The checker
+processes words only from the first received frame start after
+``CTRL.chk_enable`` is set. It counts received frames in ``CHK_FRAME_NO``
+(16 bits, wrapping), and the word position of a word is the number of cycles
+since its frame's start, which saturates at 1023.
+
+Received Cm
+~~~~~~~~~~~
+
+At the channel's first word of a received frame, the checker takes
+``chk_cm`` and computes d = chk_cm - cm_base. When d is 0 or 1, the frame is
+extracted with that d by the mapping rule above. Any other value is a Cm error:
+``CM_ERR_COUNT`` counts it once for the channel's frame, the frame is
+extracted with d = 0, and it is unchecked. ``chk_cm`` of the channel's later
+words in the frame is not read.
+
+Compare and count
+~~~~~~~~~~~~~~~~~
+
+The checker expands the expected sequence from the word's start state, exactly
+as the generator does, and compares the *n* payload bytes of the word. The
+errored-bit count of a word is the number of differing bits (0 to 128). Stuff
+bytes are not compared.
+
+A word is counted when it was in sync at the loop stage and its frame is
+checked. A counted word adds its errored bits to the channel's 64-bit entry of
+``ERR_BITS``, and a counted word with errored bits writes one event into the
+event ring.
+
+Self-synchronization
+~~~~~~~~~~~~~~~~~~~~
+
+Each checker channel has an in-sync flag (readable in ``IN_SYNC``) and a run
+counter, in flip-flops. At the loop stage a word uses the channel's in-sync
+flag as the flag stands in that cycle.
+
+* In sync, the next state is the jump of the start state by 8*n* bits, as in the
+  generator.
+* Out of sync, a word with 4 or more payload bytes loads the next state from
+  its own last 31 received payload bits, inverted back, with ``S[0]`` the last
+  bit. A word with fewer bytes takes the jump.
+
+After the compare, each processed word with at least one payload byte updates
+the sync state of its channel:
+
+* A word of a Cm-error frame clears the flag and the run counter.
+* In sync, a word with errored bits adds one to the run counter and a clean word
+  clears it. Eight errored words in a row clear the flag.
+* Out of sync, a clean word whose start state was not zero adds one to the run
+  counter, and any other word clears it. Four such words in a row set the flag.
+
+A start state of zero predicts a constant sequence, so a channel that receives
+all ones (which inverts to a zero state) or any constant payload never enters
+sync. A word's sync update is seen by words of the same channel that reach the
+loop stage three or more cycles later, so up to two following words of a
+channel that owns consecutive words still use the older flag. The path from a
+compare back into the loop is about 1.1 ns, and this delay keeps it out of the
+one-cycle loop. ``SYNC_LOSS_COUNT`` counts every change of a flag from set to
+clear.
+
+Writing ``RESTART`` with the ``chk`` bit clears the channel's flag and run
+counter in the cycle the write is executed.
+
+Error counters and event ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error counters are one 64-bit entry for each channel in a two-port memory.
+A counted word with errored bits reads, adds and writes back its entry, and
+later words of the channel take the sum from the in-flight stages. Software
+reads an entry, or reads and clears it, through the same pipeline, either at
+the channel's next errored word or in a cycle with no errored word. A read and
+clear returns the entry, including the errored bits of a word that is served
+with it, and leaves 0. After a core reset each lane clears its 128 entries in
+its first 128 cycles, and software accesses to them wait meanwhile.
+
+The event ring is a 256 x 64 single-port memory. Each event is written at the
+write pointer, which then advances and wraps, so the ring keeps the last 256
+events. The event layout is in :doc:`interface`. ``RING_CTRL.freeze`` stops the
+writes: events are then dropped and counted, saturating at 65535. Software
+reads an entry while the ring is frozen, or in a cycle without an event.
+
+Software access to contexts
+---------------------------
+
+The rate memory of each context pair is written only by software and read
+only by traffic. A software write takes effect from the next word that reads
+after it. The state memory is written only by the pipeline. Software reads of
+a rate or state entry are served at the channel's next word or in a cycle when
+the memory's read port is idle, and they return the value that the entry holds
+then. A deferred read (rate, state, counter or ring entry) that is not served
+within 1024 ``clk`` cycles ends with PSLVERR and returns 0.
+
+Every 64-bit entry is read as two 32-bit halves. Reading the low half returns
+it and latches the high half of the same entry in the lane's high-half latch.
+Reading any high-half address returns that latch. Writing a low half of a rate
+entry stores it in a holding register, and writing its high half writes the
+whole entry.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Period
+     - Shift
+   * - ``clk``
+     - core: lanes and the core half of the bridge
+     - 677.9 ps (1.475 GHz)
+     - 10 ns
+   * - ``pclk``
+     - APB slave and the APB half of the bridge
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. The timing
+uses 5% OCV on cells and nets and 10% on the SRAM macros, whose Liberty is
+typical only. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every pipeline register group is clocked through its own ``tse_clock_gate``,
+with the group's enable on the gate and ``scan_en`` on its test enable. Every
+gate enable is forced on while its domain's synchronous reset is asserted, so
+that a reset reaches every gated register.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, assert asynchronously and are released through a reset
+synchronizer of two stages in their own domain. Registers take a synchronous
+reset from that synchronizer, and wide datapath registers have no reset. In
+``test_mode`` the synchronizers are bypassed, and their stages are on no scan
+chain. Both halves of the bridge are reset by both resets, each through a
+synchronizer in the domain that it resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 3 ``pclk`` cycles
+     - the lanes (frame control, calendars' valid bits, pending flags,
+       status, sync flags, counters of the lane registers, the ring pointer),
+       and the core half of the bridge. Every generator restart flag is set,
+       and the error counters are cleared in the 128 cycles after release.
+       The rate, state and ring memories keep their contents.
+   * - ``presetn``
+     - 3 ``pclk`` cycles and 3 ``clk`` cycles
+     - the APB slave, its local registers (``SCRATCH``), and the APB half of
+       the bridge; the core half of the bridge drops any request.
+
+During ``presetn`` the slave drives ``apb_ready``, ``apb_slverr`` and
+``apb_rdata`` low and accepts no transfer. During ``rst_n`` the checker
+ignores its inputs, the generator drives ``gen_valid`` low, and an APB access
+that needs the core ends with PSLVERR and changes nothing; the global
+registers still answer. A core access that is waiting when ``rst_n`` asserts
+also ends with PSLVERR. The first access after either reset ends is served
+normally. The bridge and its reset rules are in :doc:`interface`.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 1.6:1 (width over height) at 63% starting
+utilization, derived from the first synthesis with scan flops counted. The
+checker zone takes the west part over the full height, in four horizontal lane
+bands in the order of the west pins, lane 0 at the south. Each band holds its
+lane's three checker register-file macros (checker rate, checker state, error
+counters, 8.36 x 33.6 um). The four ring macros (16.72 x 42.0 um) stand in two
+columns of two at the boundary between the checker and generator zones. The
+generator zone takes the east part in four columns that end at the south edge,
+lane 0 at the west, with the two generator macros of each lane, the calendars
+above them and the APB block under the north edge. Each macro's pin edge faces
+the logic that reads it, and no macro stands in front of another's pin edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count at ``LANES`` = 4
+   * - south
+     - ``gen_*``, ``mux_hold``
+     - 4 * (128 + 7 + 1 + 1 + 16 + 1) = 616
+   * - west
+     - ``chk_*``
+     - 4 * (128 + 7 + 1 + 1 + 16) = 612
+   * - north
+     - APB, ``frame_pulse``, ``pclk``, ``presetn``, ``rst_n``, ``clk`` at the
+       east end
+     - 16 + 4 + 32 + 32 + 2 + 1 + 3 + 1 = 91
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 2 + 10 + 10 = 22
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, which feeds
+down through straps on M5 to M7 and over the macros, and the block's supply
+pins are on M9. Static drop must stay within 3% of the supply on each rail,
+with 2.5 mW for each macro.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the northeast corner pin. Its upper levels are a
+tree of equal wire lengths on the upper routing layers, buffered with SLVT
+cells, rather than a trunk balanced by delay at the root: ASAP7 has one RC set,
+and a wire-heavy branch balanced at SS would be out of balance at FF. Clock
+gates stand at the taps that feed them, or the builder runs under a skew bound.
+The SRAM clock pins hang on the register tree. Insertion delay must stay within
+380 ps and skew within 60 ps at every corner, and the port registers of each
+interface within 30 ps of their own mean arrival.
+
+Derived sizes
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - lane throughput
+     - 128 bits x 1.475 GHz
+     - 188.8 Gb/s
+   * - macro area
+     - 20 x 8.36 x 33.6 + 4 x 16.72 x 42.0 um2
+     - 8,427 um2
+   * - core outline
+     - (cells + macros) / 0.63 at 1.6:1, from the first synthesis
+     - in the run record of the first placement
+   * - loop budget
+     - 677.9 ps - 20 ps uncertainty - setup - clock-to-Q, less 5% OCV
+     - about 560 ps of logic
+
+The loop budget holds about 20 levels of ASAP7 logic at SS, and the loop needs
+about 14: two of bypass select, six of XOR for the deepest jump, four of the
+17-way select and one final select, with the accumulate and compare in
+parallel on the select side.
