@@ -330,7 +330,8 @@ offsets below are within a lane's window. The global registers sit at offsets
      - RO
      - [0] the core is held in reset
 
-A 64-bit entry at offset X has its low half at X and its high half at X + 4.
+Write-only registers (``SWAP``, ``RESTART``) read as 0. A 64-bit entry at
+offset X has its low half at X and its high half at X + 4.
 Reading the low half latches the high half, and reading any high half returns
 the latch. Writing a rate entry's low half stores it, and writing the high half
 writes the entry.

@@ -43,7 +43,8 @@ Frames and the slot calendar
 ----------------------------
 
 A lane sends frames of ``FRAME_WORDS`` words (``CTRL.frame_words``, 1 to
-1023, where 0 means 1024). Each word of a frame belongs to one calendar slot.
+1023, where 0 means 1024). The length is taken at each frame start, so a
+change applies from the next frame. Each word of a frame belongs to one calendar slot.
 The slot counter starts at slot 0 with the frame's first word and counts
 0, 1, ... 79, 0, 1, ... until the frame's last word, so a frame of 960 words
 visits every slot 12 times.
@@ -235,12 +236,13 @@ signalled for it.
 
 The checker has its own staging registers (``CHK_STAGE_*``). Writing
 ``CHK_STAGE_CH`` with its arm bit arms them, and they take effect at the next
-received frame start. When software arms both sides in the same frame, away
-from its last few words, both change at the same frame and no frame of the
-channel goes unchecked. When the two change at different frames, one frame of
-that channel arrives with a Cm that the checker's rate does not accept, which
-counts one Cm error, takes the channel out of sync for that frame, and
-resynchronizes it in the next.
+received frame start. Arm the checker during frame *f*, the frame in which the
+generator accepted the swap (``STATUS.gen_stage_busy`` rises at its start),
+away from its last few words. Both sides then change at frame *f* + 1 and no
+frame of the channel goes unchecked. When the two change at different frames,
+one frame of that channel arrives with a Cm that the checker's rate does not
+accept, which counts one Cm error, takes the channel out of sync for that
+frame, and resynchronizes it in the next.
 
 Generator pipeline
 ------------------
@@ -331,7 +333,9 @@ flag as the flag stands in that cycle.
   bit. A word with fewer bytes takes the jump.
 
 After the compare, each processed word with at least one payload byte updates
-the sync state of its channel:
+the sync state of its channel. The update takes the flag and run counter as
+they stand at the update stage, after the updates of all earlier words, and
+the run counter clears whenever the flag changes:
 
 * A word of a Cm-error frame clears the flag and the run counter.
 * In sync, a word with errored bits adds one to the run counter and a clean word
@@ -349,7 +353,8 @@ one-cycle loop. ``SYNC_LOSS_COUNT`` counts every change of a flag from set to
 clear.
 
 Writing ``RESTART`` with the ``chk`` bit clears the channel's flag and run
-counter in the cycle the write is executed.
+counter in the cycle the write is executed. When the flag was set, this counts
+as a sync loss.
 
 Error counters and event ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

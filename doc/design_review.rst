@@ -1,0 +1,153 @@
+Canopy-TSE design review
+========================
+
+The plan was read against the requirements by readers who had no part in it,
+and each finding below comes with the case that shows it. A second reading
+of the plan added cases S1 to S6. The specification in :doc:`plan` carries every
+fix. The last column names the bench run (``+test=`` or ``+case=``) or the
+flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - W = 72, Cm_base = 1000 (q = 13, r = 64). In a frame with Cm = 1001 an
+       accumulator that adds r sends 1000 bytes, and the checker slips by a
+       byte. With W = 5 and Cm_base = 80 a +1 frame needs a 17-byte word.
+     - high
+     - The word step adds r' = r + d, with q' = q + 1 and r' = 0 when
+       r + d = W. The accumulator is 0 before the channel's first word of a
+       frame. Words beyond 16 bytes are clamped and flagged.
+     - ``case=gmp_edges`` (W = 1, q = 16, the limit and beyond it),
+       ``case=trace_basic``, and the bench's bytes-per-frame check in every
+       run with traffic
+   * - R2
+     - With Cm running 1000, 1001, 1000, the multiplexer receives no Cm and
+       cannot fill the justification overhead, since payload bytes can equal
+       the stuff byte.
+     - high
+     - ``gen_cm`` carries with each word the Cm of the channel's next frame,
+       decided one frame ahead by the Cn accumulator.
+     - every loopback run, whose ``chk_cm`` is ``gen_cm`` of the previous
+       frame, with zero errors counted
+   * - R3
+     - Slots 10 and 12 are channel 5: a software write to context 5 in a free
+       cycle is overwritten by the next write-back and still ends OKAY. With
+       all slots valid no port cycle is ever free.
+     - high
+     - Each context pair is split into a rate memory written only by software
+       and a state memory written only by the pipeline. Restarts are
+       restart-pending flags taken at the channel's next frame. Reads are
+       served at the channel's next word or an idle cycle, within 1024
+       cycles or with PSLVERR. A counter clear is a read-and-clear inside the
+       counter pipeline.
+     - ``case=restart``, ``case=errors`` (read-and-clear under errors),
+       ``case=trace_basic`` (state reads at full load)
+   * - R4
+     - Channel 2 grows from 8 to 10 slots. The rate fields land at word 40 of
+       frame f and the calendar swaps at f + 1, so frame f carries 1209 bytes
+       under Cm = 1200.
+     - medium
+     - One staging register per lane, accepted with the swap at one frame
+       start and applied with it at the next.
+     - ``case=swap_resize``
+   * - R5
+     - A counter read as two halves across a carry shows 0x1_FFFFFFFE. The
+       oldest ring entry is overwritten between its two halves.
+     - medium
+     - The low-half read latches the whole entry. The ring has a freeze bit, a
+       dropped count and a readable write pointer.
+     - ``case=errors``, ``test=apb``
+   * - R6
+     - ``presetn`` alone clears the APB half while the core half waits on
+       write W1. The next write W2 ends OKAY, but the core executed W1.
+     - high
+     - Both halves are reset by both resets through their own synchronizers.
+       A request is raised only with the acknowledge low, an unexecuted
+       request is dropped when it falls, and the acknowledge echoes a tag.
+     - ``test=resets`` (each reset alone and together at the minimum length,
+       in each cycle of a transfer, with an access right after release)
+   * - R7
+     - With a hold in cycle h the memories still read channel 9 on the free
+       clock, so channel 7 gets channel 9's context. A frame pulse in the
+       held cycle is lost, and closed gates block synchronous resets.
+     - high
+     - The base keeps by name the gate enables, ``state_wr_en``,
+       ``rate_rd_en``, ``state_rd_en`` and the G0 advance term
+       ``g0_advance``. The memory model holds read data while the read is
+       not enabled, and every gate enable is forced on in reset.
+     - the hold ECO's own runs; in the base, the reset runs show that gated
+       registers reset
+   * - R8
+     - A lane band is 36.25 um tall and the ring macro 42 um, so four rings
+       in one column need 168 um.
+     - high
+     - The rings stand in two columns of two between the zones, and the
+       outline is derived at exactly 63% and 1.6:1 from the first synthesis.
+     - the floorplan run and the floorplan check in CI
+   * - R9
+     - The path from a compare through the run counter back into the loop is
+       about 1.1 ns against 677.9 ps.
+     - high
+     - A sync update is seen by words that reach the loop stage three or more
+       cycles later, stated in the specification and the model.
+     - ``case=errors`` (back-to-back words of one channel through loss and
+       regain, matched to the model)
+   * - R10
+     - An own trunk with about a hundred gates gave 84 ps of skew, and a
+       branch balanced at SS is about 28 ps out at FF.
+     - medium
+     - The upper tree has equal wire lengths with SLVT buffers, and gates sit
+       at its taps or the builder runs under a skew bound.
+     - the clock tree run, measured at SS and FF (not yet run)
+   * - S1
+     - An out-of-sync channel that receives all ones loads a zero state,
+       which predicts a constant sequence, and enters sync with no errors. A
+       seed of 0 sends a constant pattern.
+     - high
+     - A word whose start state is zero never counts as clean, so such a
+       channel never enters sync. A seed of 0 is replaced by 0x7FFFFFFF.
+     - ``case=dead_channel``
+   * - S2
+     - During frame N a resized channel signals Cm = 800 from the old rate,
+       and frame N + 1 carries 1600 bytes.
+     - high
+     - The swap is accepted at one frame start, the staged rate drives
+       ``gen_cm`` through that frame, and both apply at the next.
+     - ``case=swap_resize``
+   * - S3
+     - A held cycle removes a word from a frame, so the channel in slot 79
+       misses its Cm. Pulses spaced one cycle wider give slot 0 a thirteenth
+       word.
+     - high
+     - A programmed frame length: the lane stops after ``FRAME_WORDS`` words
+       and starts the next frame only on a pending pulse. The spare cycles of
+       a frame period are what holds may use.
+     - ``case=frame_pulse``
+   * - S4
+     - A restart in mid-frame zeroes the accumulator and breaks the frame's
+       mapping, so the receiver reads stuff bytes as payload.
+     - high
+     - A restart waits for the channel's first word of the next frame, and
+       keeps the Cm already signalled.
+     - ``case=restart``
+   * - S5
+     - A damaged ``chk_cm`` leaves the state 800 bytes behind, and the next
+       frame counts about 256 false errored bits.
+     - medium
+     - A Cm-error frame is unchecked and takes the channel out of sync, which
+       counts no errors until sync is regained.
+     - ``case=cm_error``
+   * - S6
+     - A one-bit epoch written twice before the channel's next word, or a
+       random epoch at power-up, loses a restart.
+     - medium
+     - A restart-pending flag for each context, set by every request and by
+       core reset, cleared only when the pipeline takes it.
+     - ``case=restart``, and the random-start gate simulations

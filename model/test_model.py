@@ -1,0 +1,480 @@
+# Canopy-TSE reference model tests
+
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases  # noqa: E402
+from tse_model import (  # noqa: E402
+    CHK_RATE, CHK_STAGE_CH, CTRL, ERR_BITS, ERR_BITS_CLR, GEN_RATE, GEN_STAGE_LO, GEN_STATE,
+    MASK128, RESTART, RING, RING_PTR, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP, ZERO_SEED_STATE,
+    Engine, GenContext, Lane, Loopback, gmp_step, payload_mask, prbs_expand, prbs_jump, rate_value,
+    state_from_word, word_bytes, word_data,
+)
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# bit-serial PRBS31: x^31 + x^28 + 1, S[0] newest
+
+def serial_bits(state, count):
+    bits = []
+    for _ in range(count):
+        bit = ((state >> 27) & 1) ^ ((state >> 30) & 1)
+        state = ((state << 1) | bit) & 0x7FFFFFFF
+        bits.append(bit)
+    return bits, state
+
+
+def some_states(count, seed):
+    rng = random.Random(seed)
+    return [1, 0x40000000, ZERO_SEED_STATE, 0x2AAAAAAA] + [rng.getrandbits(31) | 1 for _ in range(count)]
+
+
+# PRBS31
+
+def test_expand_matches_bit_serial():
+    for state in some_states(200, 1):
+        bits, _ = serial_bits(state, 128)
+        expanded = prbs_expand(state)
+        for j, bit in enumerate(bits):
+            assert (expanded >> (127 - j)) & 1 == bit
+
+
+def test_sequence_follows_polynomial():
+    bits, _ = serial_bits(0x1234567, 2000)
+    for n in range(31, 2000):
+        assert bits[n] == bits[n - 28] ^ bits[n - 31]
+
+
+def test_jump_equals_repeated_steps():
+    for state in some_states(50, 2):
+        for nbytes in range(17):
+            _, stepped = serial_bits(state, 8 * nbytes)
+            assert prbs_jump(state, nbytes) == stepped
+
+
+def test_zero_state_stays_zero():
+    assert prbs_expand(0) == 0
+    assert all(prbs_jump(0, nbytes) == 0 for nbytes in range(17))
+
+
+def test_word_layout():
+    for state in some_states(20, 3):
+        bits, _ = serial_bits(state, 128)
+        for nbytes in range(17):
+            data = word_data(state, nbytes)
+            for j in range(128):
+                expected = (1 - bits[j]) if j < 8 * nbytes else 0
+                assert (data >> (127 - j)) & 1 == expected
+
+
+def test_state_from_received_word():
+    for state in some_states(20, 4):
+        for nbytes in range(4, 17):
+            assert state_from_word(word_data(state, nbytes), nbytes) == prbs_jump(state, nbytes)
+
+
+# GMP
+
+def frame_bytes(words, cm_base, d):
+    q, r = cm_base // words, cm_base % words
+    acc = 0
+    total = 0
+    error = False
+    for _ in range(words):
+        q_prime, carry, acc = gmp_step(acc, words, q, r, d)
+        count, over = word_bytes(q_prime, carry)
+        total += count
+        error |= over
+    return total, error
+
+
+def cm_sequence(frac, frames):
+    accumulator = 0
+    sequence = []
+    for _ in range(frames):
+        accumulator += frac
+        sequence.append(accumulator >> 16)
+        accumulator &= 0xFFFF
+    return sequence
+
+
+@pytest.mark.parametrize("words, cm_base, frac", [
+    (1, 15, 0x9000),      # W = 1 at the limit
+    (1, 7, 0xC000),
+    (1, 16, 0),           # q = 16, r = 0, no fraction
+    (5, 80, 0),           # q = 16, r = 0, W > 1
+    (6, 95, 0x5555),      # Cm_base + 1 = 16W
+    (72, 1000, 0x8000),   # the review's case
+    (96, 1200, 0x0001),
+    (1023, 16367, 0xFFFF),
+])
+def test_frame_bytes_equal_cm(words, cm_base, frac):
+    for d in [0] + cm_sequence(frac, 40):
+        total, error = frame_bytes(words, cm_base, d)
+        assert total == cm_base + d
+        assert not error
+
+
+def test_frame_bytes_random_rates():
+    rng = random.Random(5)
+    for _ in range(400):
+        words = rng.randint(1, 1023)
+        cm_base = rng.randint(0, 16 * words - 1)
+        for d in (0, 1):
+            total, error = frame_bytes(words, cm_base, d)
+            assert total == cm_base + d and not error
+
+
+def test_over_the_limit_clamps_and_flags():
+    total, error = frame_bytes(2, 32, 1)
+    assert error and total == 32
+    total, error = frame_bytes(1, 17, 0)
+    assert error and total == 16
+    total, error = frame_bytes(4, 64, 1)
+    assert error and total == 64
+
+
+def test_gmp_step_at_the_widest_sum():
+    assert gmp_step(1022, 1023, 3, 1021, 1) == (3, 1, 1021)
+    assert gmp_step(1022, 1023, 3, 1022, 1) == (4, 0, 1022)
+    assert gmp_step(0, 1, 16, 0, 1) == (17, 0, 0)
+    assert word_bytes(17, 0) == (16, True)
+
+
+# lane generator
+
+def single_lane(frame_words, calendar, rates, seed=0x1357, chk=True):
+    engine = Engine(lanes=1)
+    ctrl = (frame_words % 1024) << 16 | (2 if chk else 0) | 1
+    assert engine.write(CTRL, ctrl)
+    assert engine.write(0x00C, seed)
+    for ch, (words, cm_base, frac) in rates.items():
+        value = rate_value(words, cm_base, frac)
+        for base in (GEN_RATE, CHK_RATE):
+            assert engine.write(base + 8 * ch, value & 0xFFFFFFFF)
+            assert engine.write(base + 8 * ch + 4, value >> 32)
+    for slot, ch in enumerate(calendar):
+        if ch is not None:
+            assert engine.write(SHADOW_CAL + 4 * slot, 0x80 | ch)
+    assert engine.write(SWAP, 1)
+    return engine
+
+
+def run(engine, cycles, pulses, delay=2, masks=None):
+    loopback = Loopback(engine, delay)
+    for cycle in range(cycles):
+        loopback.run_edge(cycle, cycle in pulses, masks)
+    return loopback
+
+
+def test_first_word_ten_edges_after_pulse():
+    engine = single_lane(80, [1] * 80, {1: (80, 900, 0)})
+    loopback = run(engine, 200, {2, 83})
+    sampled = loopback.sampled[0]
+    assert min(sampled) == 12
+    assert sampled[12][3] == 1 and sampled[12][2] == 0
+    assert sampled[93][2:4] == (1, 1)
+    assert all(sampled[cycle][2] == 1 for cycle in range(93, 173))
+    assert 173 not in sampled
+
+
+def test_bytes_per_frame_equal_signalled_cm():
+    calendar = [None] * 80
+    calendar[3] = 1
+    for slot in range(10, 14):
+        calendar[slot] = 2
+    for slot in range(20, 80, 3):
+        calendar[slot] = 3
+    rates = {1: (1, 15, 0x9000), 2: (4, 63, 0x5555), 3: (20, 170, 0x1234)}
+    engine = single_lane(80, calendar, rates)
+    run(engine, 81 * 20 + 100, {2 + 81 * index for index in range(20)})
+    totals = {}
+    signalled = {}
+    for entry in engine.lanes[0].gen_trace:
+        key = (entry["channel"], entry["frame"])
+        totals[key] = totals.get(key, 0) + entry["bytes"]
+        signalled[key] = entry["cm"]
+        assert not entry["rate_error"]
+    checked = 0
+    for (ch, frame), total in totals.items():
+        if (ch, frame - 1) in signalled:
+            assert total == signalled[(ch, frame - 1)]
+            checked += 1
+    assert checked == 3 * 18
+
+
+def test_seed_zero_starts_from_all_ones():
+    engine = single_lane(80, [4] * 80, {4: (80, 1280, 0)}, seed=0)
+    run(engine, 200, {2, 83})
+    first = engine.lanes[0].gen_trace[0]
+    assert first["start_state"] == ZERO_SEED_STATE
+    assert first["first"] and first["restart"]
+
+
+def test_restart_requests_merge_and_wait_for_next_frame():
+    engine = single_lane(80, [6] * 80, {6: (80, 1000, 0x4000)})
+    lane = engine.lanes[0]
+    loopback = Loopback(engine, 2)
+    pulses = {2 + 81 * index for index in range(6)}
+    for cycle in range(81 * 6 + 40):
+        loopback.run_edge(cycle, cycle in pulses)
+        if cycle in (200, 230):
+            assert engine.write(RESTART, 0x100 | 6)
+    restarts = [entry["frame"] for entry in lane.gen_trace if entry["restart"]]
+    assert restarts == [2, 4]
+
+
+def test_cold_restart_clears_cn_and_d():
+    engine = single_lane(80, [7] * 80, {7: (80, 1000, 0xF000)})
+    lane = engine.lanes[0]
+    for ch in range(128):
+        lane.gen_state[ch] = GenContext(0x1111, 5, 1, 1, 0xFFFF)
+    run(engine, 200, {2, 83})
+    first = lane.gen_trace[0]
+    assert first["d"] == 0 and first["cm"] == 1000
+    assert lane.gen_state[7].cn == 0xF000
+
+
+def test_frame_pulse_rules():
+    engine = single_lane(100, [1, None] * 40, {1: (50, 400, 0)})
+    lane = engine.lanes[0]
+    loopback = Loopback(engine, 2)
+    pulses = {2, 50, 60, 400}
+    for cycle in range(700):
+        loopback.run_edge(cycle, cycle in pulses)
+    starts = sorted({entry["edge"] - entry["index"] for entry in lane.gen_trace})
+    assert starts == [104, 402]
+    assert lane.status() & STATUS_PULSE_OVERRUN
+    assert lane.gen_frame_no == 3
+    assert engine.write(STATUS, STATUS_PULSE_OVERRUN)
+    assert not lane.status() & STATUS_PULSE_OVERRUN
+
+
+# checker sync rules, driven word by word
+
+class Feeder:
+    """Drive one lane's checker with words of a single channel."""
+
+    def __init__(self, nbytes=16, words=1000, start_state=0x1ABCDEF):
+        self.lane = Lane(0)
+        self.lane.write(CTRL, 2)
+        self.words = words
+        self.cm_base = nbytes * words
+        value = rate_value(words, self.cm_base, 0)
+        self.lane.write(CHK_RATE + 8 * 9, value & 0xFFFFFFFF)
+        self.lane.write(CHK_RATE + 8 * 9 + 4, value >> 32)
+        self.nbytes = nbytes
+        self.state = start_state
+        self.edge = 0
+        self.count = 0
+
+    def idle(self, cycles=1):
+        for _ in range(cycles):
+            self.lane.step(self.edge, 0, (0, 0, 0, 0, 0))
+            self.edge += 1
+
+    def word(self, mask=0, data=None, cm=None, frame_start=None):
+        if data is None:
+            data = word_data(self.state, self.nbytes)
+        self.state = prbs_jump(self.state, self.nbytes)
+        frame_start = (self.count == 0) if frame_start is None else frame_start
+        cm = self.cm_base if cm is None else cm
+        self.lane.step(self.edge, 0, (data ^ mask, 9, 1, int(frame_start), cm))
+        self.edge += 1
+        self.count += 1
+
+    def synced(self):
+        return [entry["synced"] for entry in self.lane.chk_trace]
+
+
+def test_sync_enters_after_four_clean_words_and_lags_three_cycles():
+    feeder = Feeder()
+    for _ in range(12):
+        feeder.word()
+    feeder.idle(10)
+    # word 0 loads, words 1 to 4 are clean, and word 4's update reaches word 7
+    assert feeder.synced() == [0] * 7 + [1] * 5
+    assert feeder.lane.in_sync[9] == 1
+
+
+def test_sync_update_seen_at_three_cycles_not_two():
+    for spacing, first_synced in ((2, 6), (3, 5)):
+        feeder = Feeder()
+        for _ in range(9):
+            feeder.word()
+            feeder.idle(spacing - 1)
+        feeder.idle(10)
+        assert feeder.synced().index(1) == first_synced
+
+
+def test_eight_errored_words_lose_sync_and_two_more_count():
+    feeder = Feeder()
+    for _ in range(12):
+        feeder.word()
+    masks = [1 << (127 - index) for index in range(10)]
+    for mask in masks:
+        feeder.word(mask)
+    for _ in range(10):
+        feeder.word()
+    feeder.idle(10)
+    lane = feeder.lane
+    trace = lane.chk_trace
+    assert [entry["counted"] for entry in trace[12:22]] == [True] * 10
+    assert not trace[22]["counted"]
+    assert lane.err_bits[9] == 10
+    assert lane.sync_loss_count == 1
+    assert lane.ring_ptr == 10
+    # words 22 to 25 regain, and word 25's update reaches word 28
+    assert [entry["synced"] for entry in trace[22:32]] == [0] * 6 + [1] * 4
+    assert lane.in_sync[9] == 1
+
+
+def test_seven_errored_words_keep_sync():
+    feeder = Feeder()
+    for _ in range(12):
+        feeder.word()
+    for index in range(7):
+        feeder.word(1 << index)
+    feeder.word()
+    for index in range(7):
+        feeder.word(1 << index)
+    feeder.idle(10)
+    assert feeder.lane.sync_loss_count == 0
+    assert feeder.lane.err_bits[9] == 14
+
+
+def test_short_words_out_of_sync_take_the_jump():
+    feeder = Feeder(nbytes=3)
+    for _ in range(20):
+        feeder.word()
+    feeder.idle(10)
+    # the memory held zero, and zero predicts a constant sequence
+    assert feeder.lane.in_sync[9] == 0
+    assert all(entry["start_state"] == 0 for entry in feeder.lane.chk_trace)
+
+
+def test_constant_payload_never_syncs():
+    for fill in (0, MASK128):
+        feeder = Feeder()
+        for _ in range(40):
+            feeder.word(data=fill & payload_mask(16))
+        feeder.idle(10)
+        assert feeder.lane.in_sync[9] == 0
+        assert feeder.lane.err_bits[9] == 0
+
+
+def test_cm_error_counts_once_and_clears_sync():
+    feeder = Feeder(words=8)
+    for _ in range(8):
+        feeder.word()
+    feeder.idle(10)
+    assert feeder.lane.in_sync[9] == 1
+    feeder.count = 0
+    feeder.word(cm=feeder.cm_base + 2)
+    for _ in range(7):
+        feeder.word(cm=0x4444)
+    feeder.idle(10)
+    lane = feeder.lane
+    assert lane.cm_err_count == 1
+    assert lane.in_sync[9] == 0
+    assert lane.sync_loss_count == 1
+    assert lane.err_bits[9] == 0
+    assert lane.chk_state[9].cm_err == 1
+
+
+def test_received_cm_plus_one_is_accepted():
+    feeder = Feeder(nbytes=10, words=4)
+    for frame in range(6):
+        feeder.count = 0
+        for _ in range(4):
+            feeder.word(cm=feeder.cm_base + (frame % 2))
+        feeder.idle(5)
+    assert feeder.lane.cm_err_count == 0
+
+
+def test_resync_clears_the_flag():
+    feeder = Feeder()
+    for _ in range(12):
+        feeder.word()
+    feeder.idle(10)
+    assert feeder.lane.write(RESTART, 0x200 | 9)
+    assert feeder.lane.in_sync[9] == 0
+    assert feeder.lane.sync_loss_count == 1
+
+
+# registers
+
+def test_high_half_returns_the_latch():
+    engine = single_lane(80, [1] * 80, {1: (80, 1000, 0x4321), 2: (80, 900, 0x1111)})
+    low_one = engine.read(GEN_RATE + 8 * 1)
+    assert low_one == (True, rate_value(80, 1000, 0x4321) & 0xFFFFFFFF)
+    assert engine.read(GEN_RATE + 8 * 2 + 4) == (True, rate_value(80, 1000, 0x4321) >> 32)
+    assert engine.read(GEN_RATE + 8 * 2) == (True, rate_value(80, 900, 0x1111) & 0xFFFFFFFF)
+    assert engine.read(ERR_BITS + 8 * 7 + 4) == (True, rate_value(80, 900, 0x1111) >> 32)
+
+
+def test_read_and_clear():
+    engine = single_lane(80, [1] * 80, {1: (80, 1000, 0)})
+    lane = engine.lanes[0]
+    lane.err_bits[1] = 0x1_0000_0005
+    assert engine.read(ERR_BITS_CLR + 8) == (True, 5)
+    assert engine.read(ERR_BITS_CLR + 12) == (True, 1)
+    assert engine.read(ERR_BITS + 8) == (True, 0)
+    assert engine.read(ERR_BITS + 12) == (True, 0)
+
+
+def test_refused_writes():
+    engine = single_lane(80, [1] * 80, {1: (80, 1000, 0)})
+    # swap pending after setup
+    assert not engine.write(SWAP, 1)
+    assert not engine.write(SHADOW_CAL, 0x81)
+    assert not engine.write(GEN_STAGE_LO, 5)
+    assert not engine.write(GEN_STATE, 0)
+    assert not engine.write(0x030, 0)
+    assert not engine.write(0x008, 0)
+    assert engine.write(RING_PTR, 0)
+    assert engine.write(CHK_STAGE_CH, 0x80000003)
+    assert not engine.write(CHK_STAGE_CH, 0x80000004)
+    assert engine.read(STATUS) == (True, 0x5)
+    assert engine.read(0x0002) == (False, 0)
+    assert engine.read(0x4000) == (False, 0)
+    assert engine.read(0x3F00) == (True, 0x54534501)
+    assert engine.read(0x3F04) == (True, 0x0401)
+
+
+def test_ring_freeze_counts_drops():
+    lane = Lane(0)
+    lane._ring_write(0x1234)
+    lane.write(0x050, 1)
+    for _ in range(3):
+        lane._ring_write(0x5678)
+    assert lane.read(RING_PTR) == (True, 1 | 3 << 16)
+    assert lane.read(RING) == (True, 0x1234)
+    assert lane.write(RING_PTR, 0)
+    assert lane.read(RING_PTR) == (True, 1)
+
+
+# case files
+
+@pytest.mark.parametrize("builder", make_cases.BUILDERS, ids=lambda builder: builder.__name__)
+def test_case_file_is_current(builder, tmp_path):
+    built = builder()
+    scenario, check = built[0], built[1]
+    scenario.check_schedule()
+    result = make_cases.simulate(scenario)
+    check(result)
+    path, _, _ = make_cases.write_case(scenario, result, str(tmp_path))
+    committed = os.path.join(CASES, scenario.name + ".case")
+    with open(path) as fresh, open(committed) as stored:
+        assert fresh.read() == stored.read(), f"{committed} is out of date: run model/make_cases.py"
+
+
+@pytest.mark.parametrize("name", sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".case")))
+def test_case_file_replays(name):
+    make_cases.replay_case(os.path.join(CASES, name + ".case"))
