@@ -1,0 +1,21 @@
+// Single-port 256 x 64 memory
+
+module tse_ram_1p_256x64 (
+  input         clk,
+  input         en,
+  input         we,
+  input  [7:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk(clk),
+    .ce_in(en),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
