@@ -1,0 +1,101 @@
+# Canopy-TSE build
+
+include tools/tools.mk
+
+DESIGN_TOP := canopy_tse
+DESIGN_JSON := design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+SEED ?= 1
+PLUSARGS ?= +test=apb
+MACRO_MODELS := $(wildcard tb/macros/*.v)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIGNOFF_CONFIG := signoff/canopy_tse.toml
+
+BUILD ?= build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FUNC_SDC := constraints/func.sdc
+SCAN_OUTPUTS := scan_out
+
+# Synthesis libraries, slow corner, LVT and RVT, macros last
+SYNTH_LIBS := $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+
+export THREADS DESIGN_TOP PLATFORM_DIR BUILD
+export SYNTH_LIBS RTL_FILES
+export SYNTH_SDC := $(FUNC_SDC)
+export FLOW_SDC := $(FUNC_SDC)
+
+# Stage runner
+# A stage runs again only when the digest of its inputs' contents and its command line changes.
+# $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMAND)
+define stage
+	@mkdir -p $(BUILD)
+	@digest=$$( { sha256sum $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(BUILD)/$(1).digest 2>/dev/null)" = "$$digest" ] && ls $(3) >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+	  rm -f $(BUILD)/$(1).digest; \
+	  $(4) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; echo "$(1): failed"; exit 1; }; \
+	  echo $$digest > $(BUILD)/$(1).digest; \
+	  grep -h '^$(1):\|^scan \|^placed ' $(BUILD)/$(1).log || true; \
+	fi
+endef
+
+.PHONY: synth floorplan place check early lock equiv sim ci versions
+
+SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
+SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
+synth:
+	@mkdir -p $(BUILD)/synth
+	@test -n "$(strip $(RTL_FILES))" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_COMMAND))
+
+FLOORPLAN_INPUTS = flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC) $(BUILD)/synth/$(DESIGN_TOP).v
+FLOORPLAN_COMMAND = FLOW_INPUT=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYOUT) flow/floorplan.tcl
+POWER_INPUTS = flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(BUILD)/floorplan.odb
+POWER_COMMAND = FLOW_INPUT=$(BUILD)/floorplan.odb $(LAYOUT) flow/power.tcl
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/floorplan.odb $(BUILD)/floorplan.def,$(FLOORPLAN_COMMAND))
+	$(call stage,power,$(POWER_INPUTS),$(BUILD)/power.odb $(BUILD)/power.def,$(POWER_COMMAND))
+
+PLACE_INPUTS = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(BUILD)/power.odb
+PLACE_COMMAND = FLOW_INPUT=$(BUILD)/power.odb $(LAYOUT) flow/place.tcl
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb $(BUILD)/place.def,$(PLACE_COMMAND))
+
+# Floorplan and scan targets on the placed design
+check: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef
+
+# Constraints and taps before routing
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Last layout netlist against the RTL
+LAST_DB := $(BUILD)/place.odb
+EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+equiv: place
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	FLOW_INPUT=$(LAST_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv_netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(REFERENCE) > $(BUILD)/equiv_reference.log 2>&1
+	@echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	$(PROVE) > $(abspath $(BUILD))/equiv.log 2>&1 || { tail -20 $(abspath $(BUILD))/equiv.log; exit 1; }
+	@tail -3 $(BUILD)/equiv.log
+
+sim:
+	$(SIMULATE)
+
+ci: lock place check early equiv
+
+versions:
+	@$(TOOL_VERSIONS)

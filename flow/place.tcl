@@ -1,0 +1,46 @@
+# Placement
+
+source flow/setup.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set report_dir $::env(BUILD)/reports
+file mkdir $report_dir
+
+# Bar cells
+# SLVT is kept for the clock tree, and the kit bars its smallest drives.
+set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# Keep the clock gates
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+
+# Swap in scan flops
+# The stages of the reset and crossing synchronizers stay plain and off the chains.
+set scan_exclude {(_reset\w*|_sync)\.stage[12]}
+source flow/scan_swap.tcl
+
+# Place globally
+global_placement -timing_driven -density 0.70
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+
+# Repair slew and load
+estimate_parasitics -placement
+repair_design
+puts [format "placed timing at ss before repair: wns %.1f ps, tns %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+
+# Repair setup and legalize
+# Keep 10 ps in hand for the clock tree and the routes to come.
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement
+
+# Time at the slow corner
+estimate_parasitics -placement
+report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/place_setup.rpt
+report_checks -corner ss -path_delay max -format end -group_path_count 200 > $report_dir/place_endpoints.rpt
+puts [format "placed timing at ss: wns %.1f ps, tns %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+report_design_area
+
+# Write the placement
+write_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def

@@ -1,0 +1,132 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Follow a clock pin back to its port, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Sort scan flops into chains
+# Each lane gets two chains, split at the lane's median x, then the other clk registers get one and the pclk registers the last.
+set members {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set name [$inst getName]
+  if {$port eq "pclk"} {
+    dict lappend members apb [list $inst $x $y]
+  } elseif {$port ne "clk"} {
+    error "scan flop $name is clocked from '$port'"
+  } elseif {[regexp {(?:^|\.)u_lane_(\d+)\.} $name -> lane]} {
+    dict lappend members lane$lane [list $inst $x $y]
+  } else {
+    dict lappend members core [list $inst $x $y]
+  }
+}
+set chains {}
+set lanes [llength [lsearch -all -glob [dict keys $members] lane*]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set flops [lsort -integer -index 1 [dict get $members lane$lane]]
+  set half [expr {[llength $flops] / 2}]
+  lappend chains [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]
+}
+lappend chains [dict get $members core] [dict get $members apb]
+
+# Order each chain by location
+# Walk columns of 10 um, up one column and down the next. The chain runs west through its lower half and back east
+# through its upper half, so that both ends lie on the side of the scan pins.
+proc snake {flops step} {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {[lindex $flop 1] / $step}] $flop
+  }
+  set order {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 2 [dict get $columns $column]]
+    if {!$upward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+proc loop_order {flops step} {
+  set by_height [lsort -integer -index 2 $flops]
+  set half [expr {[llength $by_height] / 2}]
+  concat [lreverse [snake [lrange $by_height 0 [expr {$half - 1}]] $step]] [snake [lrange $by_height $half end] $step]
+}
+
+# Net of an output pin, made if missing
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "[[$iterm getInst] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Net of a port, made if missing
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Stitch
+set index 0
+foreach chain $chains {
+  set flops [loop_order $chain [expr {10 * $dbu}]]
+  set previous [port_net "scan_in\[$index\]"]
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN]]
+  }
+
+  # Drive scan_out from the last flop
+  # The RTL ties scan_out low behind a port buffer, so the buffer's input moves to the chain and the tie goes once unloaded.
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver [$out_net getFirstOutput]
+  set buffer_input [[$driver getInst] findITerm A]
+  if {$buffer_input ne "NULL"} {
+    set tie_net [$buffer_input getNet]
+    $buffer_input connect $previous
+  } else {
+    set tie_net $out_net
+    $driver disconnect
+    [$block findBTerm "scan_out\[$index\]"] connect $previous
+  }
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan chain $index: [llength $flops] flops"
+  incr index
+}

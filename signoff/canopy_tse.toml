@@ -1,0 +1,45 @@
+include = "signoff/canopy_tse.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/canopy_tse.v"
+def = "build/flow/final/canopy_tse.def"
+gds = "build/flow/final/canopy_tse.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan pins carry no functional data, but every port needs a budget in every
+# mode. They take the budgets of their neighbours.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.3]
+
+# In shift every functional port keeps a budget no looser than in func.
+[[timing.port]]
+name = ["gen_*", "chk_*", "frame_pulse", "mux_hold*", "apb_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.3]
