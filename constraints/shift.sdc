@@ -21,17 +21,22 @@ set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
 # Scan chains
-# Chains 0 to 8 shift on clk and chain 9 holds the pclk registers.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+# The last chain holds the pclk registers, and the others shift on clk.
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_clock -max 3000 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3000 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$apb_clock -max 3000 [get_ports {scan_in[9]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$apb_clock -max 3000 [get_ports {scan_out[9]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$apb_clock -max 3000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_clock -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_clock -max 3000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_clock -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # Checker inputs
 set checker_inputs [get_ports {chk_data* chk_channel* chk_valid* chk_frame_start* chk_cm*}]

@@ -144,12 +144,14 @@ APB transfers
 -------------
 
 The slave follows APB3. Every register is 32 bits wide at a word-aligned
-address, and ``apb_addr[15:14]`` selects the lane window. Registers in the
+address, and ``apb_addr[15:14]`` selects the lane window. Every APB port is
+registered at its pin, so the fastest answer comes with one wait state:
+``apb_ready`` rises in the second cycle of the access phase. Registers in the
 ``pclk`` domain (the global registers and every error decided there) answer
-with no wait state. Every other access crosses to the ``clk`` domain, and
-``apb_ready`` stays low until the core answers. A core register access takes
-about 3 ``pclk`` cycles. A deferred memory read takes longer, up to 1024
-``clk`` cycles and the crossing.
+so. Every other access crosses to the ``clk`` domain, and ``apb_ready`` stays
+low until the core answers. A core register access takes about 5 ``pclk``
+wait states. A deferred memory read takes longer, up to 1024 ``clk`` cycles
+and the crossing.
 
 An access ends with PSLVERR, returns 0 and changes nothing when:
 
@@ -161,6 +163,9 @@ An access ends with PSLVERR, returns 0 and changes nothing when:
   asserts;
 * it writes ``SWAP``, the shadow calendar or ``GEN_STAGE_*`` while a swap is
   pending, or ``CHK_STAGE_*`` while the checker staging is armed;
+* it writes the high half of ``GEN_RATE`` of the staged channel while a swap is
+  pending or ``STATUS.gen_stage_busy`` is set, because the staged rate is
+  written into that entry when it applies;
 * it is a deferred read that is not served within 1024 ``clk`` cycles.
 
 The bridge
@@ -192,7 +197,11 @@ left holding a request. These are the outcomes that you see:
    * - ``presetn`` asserted while a core access waits
      - the transfer is abandoned; the core half drops the request, and a write
        that was not yet executed never is
-   * - first access after either reset ends
+   * - core access after ``rst_n`` rises
+     - ends with PSLVERR until the ``pclk`` side has seen the core released,
+       which takes at most 3 ``pclk`` cycles; ``CORE_STATUS[0]`` falls then,
+       and from that cycle on every access is served normally
+   * - first access after ``presetn`` rises
      - served normally
 
 Address map
@@ -200,7 +209,8 @@ Address map
 
 Lane *L* has the window ``0x4000 * L`` to ``0x4000 * L + 0x3FFF``. The
 offsets below are within a lane's window. The global registers sit at offsets
-0x3F00 to 0x3F0C of lane 0's window.
+0x3F00 to 0x3F0C of lane 0's window, and the same offsets of the other lane
+windows hold no register.
 
 .. list-table::
    :header-rows: 1

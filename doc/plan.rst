@@ -50,7 +50,8 @@ The slot counter starts at slot 0 with the frame's first word and counts
 visits every slot 12 times.
 
 The calendar has 80 entries of ``{valid, channel[6:0]}`` in two banks of
-flip-flops. The active bank drives traffic and the shadow bank is written by
+flip-flops. A reset clears the valid bits and leaves the channel fields, so
+read back only entries that you have written. The active bank drives traffic and the shadow bank is written by
 software. A word whose active entry is not valid is an idle word: it keeps its
 place in the frame, and the output shows ``gen_valid`` low. A channel number
 addresses its context directly, so any of the 128 numbers can be used.
@@ -59,7 +60,7 @@ Frame pulse
 ~~~~~~~~~~~
 
 ``frame_pulse`` is shared by all lanes. It is registered at the north edge and
-sets a pending flag in each lane. A lane that is enabled (``CTRL.gen_enable``)
+sets a pending flag in each lane, whether or not the lane is enabled. A lane that is enabled (``CTRL.gen_enable``)
 and not inside a frame starts a new frame in the cycle after its pending flag
 is set, and clears the flag. A lane never cuts a frame short, and it never
 starts one without a pulse. This gives the following outcomes.
@@ -292,15 +293,18 @@ ring.
 A word with ``chk_valid`` low is ignored, but a word with ``chk_frame_start``
 high starts a new received frame whether it is valid or not. The checker
 processes words only from the first received frame start after
-``CTRL.chk_enable`` is set. It counts received frames in ``CHK_FRAME_NO``
-(16 bits, wrapping), and the word position of a word is the number of cycles
-since its frame's start, which saturates at 1023.
+``CTRL.chk_enable`` is set and the counter clear after reset has ended. It
+counts every received frame start since reset in ``CHK_FRAME_NO`` (16 bits,
+wrapping), whether or not it is enabled, and the word position of a word is
+the number of cycles since its frame's start, which saturates at 1023. Armed
+checker staging takes effect at the next received frame start even while the
+checker is disabled.
 
 Received Cm
 ~~~~~~~~~~~
 
 At the channel's first word of a received frame, the checker takes
-``chk_cm`` and computes d = chk_cm - cm_base. When d is 0 or 1, the frame is
+``chk_cm`` and computes d = chk_cm - cm_base, modulo 2^16. When d is 0 or 1, the frame is
 extracted with that d by the mapping rule above. Any other value is a Cm error:
 ``CM_ERR_COUNT`` counts it once for the channel's frame, the frame is
 extracted with d = 0, and it is unchecked. ``chk_cm`` of the channel's later

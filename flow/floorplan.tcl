@@ -106,10 +106,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 set ring_width 16.72
 set ring_height 42.0
 set ring_x [expr {0.420 * $width}]
-place_lane_macro 0 ring $ring_x 0 R0
-place_lane_macro 2 ring $ring_x [expr {2 * $band}] R0
-place_lane_macro 1 ring [expr {$ring_x + $ring_width}] $band MY
-place_lane_macro 3 ring [expr {$ring_x + $ring_width}] [expr {$height - $ring_height - 0.5}] MY
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set side [expr {$lane % 2}]
+  set y [expr {min($lane * $band, $height - $ring_height - 0.5)}]
+  place_lane_macro $lane ring [expr {$ring_x + $side * $ring_width}] $y [expr {$side ? "MY" : "R0"}]
+}
 
 # Place the generator zone
 # Four lane columns run to the south edge, each with its state and rate macros stacked on its east side, pins facing the column.

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tse_model import (  # noqa: E402
+    LANES,
     ACTIVE_CAL, CHK_FRAME_NO, CHK_RATE, CHK_STAGE_CH, CHK_STAGE_HI, CHK_STAGE_LO,
     CHK_STATE, CM_ERR_COUNT, CTRL, ERR_BITS, ERR_BITS_CLR, GEN_FRAME_NO, GEN_RATE, GEN_STAGE_CH,
     GEN_STAGE_HI, GEN_STAGE_LO, GEN_STATE, GLOBAL_CONFIG, GLOBAL_CORE_STATUS, GLOBAL_ID,
@@ -328,7 +329,7 @@ def common_reads(scenario, lane, channels, frame_count=True):
 # scenarios
 
 def trace_basic():
-    scenario = Scenario("trace_basic", "four lanes of mixed rates in clean loopback", 101, 3)
+    scenario = Scenario("trace_basic", "every lane with mixed rates in clean loopback", 101, 3)
     rng = scenario.random
     period = 161
 
@@ -364,15 +365,16 @@ def trace_basic():
     scenario.program_lane(2, 100, calendar, rates, seed=0x0C0FFEE)
 
     # lane 3: frame of 150 words
-    calendar = [None] * SLOTS
-    for slot in range(0, 70, 7):
-        calendar[slot] = 20
-    for slot in (75, 76):
-        calendar[slot] = 21
-    for slot in (1, 2, 3):
-        calendar[slot] = 22
-    words = calendar_words(calendar, 150)
-    scenario.program_lane(3, 150, calendar, random_rates(rng, words), seed=0x7FFFFFFE)
+    if LANES > 3:
+        calendar = [None] * SLOTS
+        for slot in range(0, 70, 7):
+            calendar[slot] = 20
+        for slot in (75, 76):
+            calendar[slot] = 21
+        for slot in (1, 2, 3):
+            calendar[slot] = 22
+        words = calendar_words(calendar, 150)
+        scenario.program_lane(3, 150, calendar, random_rates(rng, words), seed=0x7FFFFFFE)
 
     scenario.setup.append((GLOBAL_SCRATCH, 0x5A5A1234))
     scenario.pulse_train(2, period, 15)
@@ -381,7 +383,7 @@ def trace_basic():
     # final reads
     for addr in (GLOBAL_ID, GLOBAL_CONFIG, GLOBAL_SCRATCH, GLOBAL_CORE_STATUS):
         scenario.reads.append(addr)
-    for lane in range(4):
+    for lane in range(LANES):
         plan = scenario.plans[lane]
         channels = sorted(plan["words"])
         common_reads(scenario, lane, channels)
@@ -407,7 +409,7 @@ def trace_basic():
         scenario.reads.append(addr)
 
     def check(result):
-        for lane in range(4):
+        for lane in range(LANES):
             plan = scenario.plans[lane]
             channels = sorted(plan["words"])
             frames = range(3, 17)

@@ -21,7 +21,7 @@ CHK_RING_DELAY = 8
 SYNC_ENTER_RUN = 4
 SYNC_LOSE_RUN = 8
 
-LANES = 4
+LANES = 3
 SCAN_CHAINS = 2 * LANES + 2
 ID_VALUE = 0x54534501
 
@@ -482,14 +482,14 @@ class Lane:
         if frame_start:
             if not self.chk_active and self.chk_enable:
                 self.chk_active = True
+            self.chk_frame_no = (self.chk_frame_no + 1) & MASK16
+            self.chk_position = 0
             if self.chk_active:
-                self.chk_frame_no = (self.chk_frame_no + 1) & MASK16
-                self.chk_position = 0
                 self.chk_first_seen = set()
-                if self.chk_stage_armed:
-                    channel = self.chk_stage_ch & 0x7F
-                    self.chk_rate[channel] = (self.chk_stage_hi << 32 | self.chk_stage_lo) & MASK64
-                    self.chk_stage_ch &= 0x7FFFFFFF
+            if self.chk_stage_armed:
+                channel = self.chk_stage_ch & 0x7F
+                self.chk_rate[channel] = (self.chk_stage_hi << 32 | self.chk_stage_lo) & MASK64
+                self.chk_stage_ch &= 0x7FFFFFFF
         elif self.chk_active:
             self.chk_position = min(self.chk_position + 1, 1023)
         if not self.chk_active or not valid:

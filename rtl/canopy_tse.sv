@@ -1,7 +1,7 @@
 // Canopy-TSE test-signal engine
 
 module canopy_tse #(
-  parameter int LANES       = 4,
+  parameter int LANES       = 3,
   parameter int SCAN_CHAINS = 2 * LANES + 2
 ) (
   input                    clk,

@@ -14,8 +14,6 @@ ASPECT_TOLERANCE = 0.01
 TOP_SIGNAL_LAYER = 7
 MACROS = ("fakeregfile_128x64", "fakeram_256x64")
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
-SCAN_CHAINS = 10
-LANES = 4
 PIN_EDGES = [
     (r"^(gen_|mux_hold)", "south"),
     (r"^chk_", "west"),
@@ -210,7 +208,8 @@ def main():
 
     # Macros
     macros = macro_boxes(placed, sizes)
-    check(len(macros) == 24, "%d macros" % len(macros))
+    lanes = sum(1 for name in placed["pins"] if name.startswith("gen_valid["))
+    check(len(macros) == 6 * lanes, "%d macros, six for each of %d lanes" % (len(macros), lanes))
     for name, (master, orientation, x1, y1, x2, y2) in sorted(macros.items()):
         inside = x1 is not None and core[0] - 1e-3 <= x1 and x2 <= core[2] + 1e-3 and \
             core[1] - 1e-3 <= y1 and y2 <= core[3] + 1e-3
@@ -255,8 +254,11 @@ def main():
     check(not wrong, "every pin on its edge and on M%d or below %s" % (TOP_SIGNAL_LAYER, wrong[:3]))
     clock_x = placed["pins"]["clk"][1][0] / units - die[0]
     check(clock_x > 0.95 * die_width, "clk at the northeast corner (x %.1f of %.1f um)" % (clock_x, die_width))
+    scan_chains = sum(1 for name in placed["pins"] if name.startswith("scan_in["))
+    check(2 <= lanes <= 4, "%d lanes, within 2 to 4" % lanes)
+    check(scan_chains == 2 * lanes + 2, "%d scan chains for %d lanes" % (scan_chains, lanes))
     for bus, axis in (("gen_valid", 0), ("chk_valid", 1)):
-        positions = [placed["pins"]["%s[%d]" % (bus, lane)][1][axis] for lane in range(LANES)]
+        positions = [placed["pins"]["%s[%d]" % (bus, lane)][1][axis] for lane in range(lanes)]
         check(positions == sorted(positions), "%s lanes in order from lane 0" % bus)
 
     # Routing layers
@@ -270,7 +272,7 @@ def main():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
     stitched = set()
-    for chain in range(SCAN_CHAINS):
+    for chain in range(scan_chains):
         start = next((net for net, pins in placed["nets"].items() if ("PIN", "scan_in[%d]" % chain) in pins), None)
         flops, closed = follow_chain(placed, pin_net, start, "scan_out[%d]" % chain) if start else ([], False)
         check(closed and flops, "scan chain %d: %d flops from scan_in to scan_out" % (chain, len(flops)))

@@ -37,9 +37,35 @@ modes = ["func"]
 input_ns = [0.0, 0.34]
 output_ns = [0.0, 0.3]
 
-# In shift every functional port keeps a budget no looser than in func.
+# In shift every port keeps the budget that it has in func.
 [[timing.port]]
-name = ["gen_*", "chk_*", "frame_pulse", "mux_hold*", "apb_*", "scan_in*", "scan_out*"]
+name = ["gen_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["chk_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["frame_pulse"]
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+
+[[timing.port]]
+name = ["mux_hold*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 0.34]
 output_ns = [0.0, 0.3]
