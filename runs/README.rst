@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are in ps at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, unless
+the record says otherwise. A dash means the stage was not reached or the
+figure was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
