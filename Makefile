@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place check early lock equiv sim ci versions
+.PHONY: synth floorplan place check early lock model equiv sim ci versions
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -77,8 +77,15 @@ check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
+# Sign-off groups that need only the sources
+SIGNOFF_GROUPS ?= lock,design,bench
 lock:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS) -j 4 --out build/signoff/groups
+
+# Reference model and its cases
+model:
+	python3 -m pytest -q model
+	python3 model/make_cases.py --replay
 
 # Last layout netlist against the RTL
 LAST_DB := $(BUILD)/place.odb
@@ -95,7 +102,7 @@ equiv: place
 sim:
 	$(SIMULATE)
 
-ci: lock place check early equiv
+ci: model lock place check early equiv
 
 versions:
 	@$(TOOL_VERSIONS)

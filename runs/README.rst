@@ -19,3 +19,13 @@ figure was not read.
      - DRC
      - Cell area (um2)
      - Record
+   * - place_lanes3
+     - ``05d91e5`` + ``b0fd02a``
+     - placement
+     - -7.7
+     - -40.9
+     - not run
+     - not run
+     - not run
+     - 13,132 (cells), 6,320 (macros)
+     - ``place_lanes3.rst``
