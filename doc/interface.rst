@@ -226,7 +226,10 @@ windows hold no register.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - [0] swap_pending, [1] gen_stage_busy, [2] chk_stage_armed (read only);
+     - [0] swap_pending, from the ``SWAP`` write until the swap applies;
+       [1] gen_stage_busy, from the start of the frame that accepts the swap
+       until the start of the second frame after it; [2] chk_stage_armed
+       (these three read only);
        [8] gen_rate_error, [9] pulse_overrun, [10] chk_rate_error (sticky, write 1
        to clear)
    * - 0x00C

@@ -16,8 +16,9 @@ hierarchy does not arise. The ports and registers are listed in
 Overview
 --------
 
-Each lane is an instance of ``tse_lane`` (``u_lane_0`` to ``u_lane_3``) and
-holds a generator and a checker that share no state. Both handle one word of
+Each lane is an instance of ``tse_lane`` (``u_lane_0``, ``u_lane_1``, and
+``g_lane_N.u_lane_N`` from lane 2 on) and holds a generator and a checker that
+share no state. Both handle one word of
 16 bytes in every cycle of ``clk``, which is 188.8 Gb/s at 1.475 GHz. One APB3
 slave in the ``pclk`` domain serves all lanes through one bridge into the
 ``clk`` domain.
@@ -30,9 +31,10 @@ slave in the ``pclk`` domain serves all lanes through one bridge into the
      - Range
      - Meaning
    * - ``LANES``
-     - 4
+     - 3
      - 2 to 4
-     - number of lanes, and so of throughput
+     - number of lanes, and so of throughput; 3 gives the cell count nearest
+       the planned 80,000 (79,143 cells, against 101,911 at 4)
    * - ``SCAN_CHAINS``
      - 2 * ``LANES`` + 2
      - fixed by ``LANES``
@@ -469,12 +471,14 @@ Floorplan
 
 The die is a rectangle of aspect 1.6:1 (width over height) at 63% starting
 utilization, derived from the first synthesis with scan flops counted. The
-checker zone takes the west part over the full height, in four horizontal lane
-bands in the order of the west pins, lane 0 at the south. Each band holds its
+checker zone takes the west part over the full height, in one horizontal band
+for each lane in the order of the west pins, lane 0 at the south. Each band holds its
 lane's three checker register-file macros (checker rate, checker state, error
-counters, 8.36 x 33.6 um). The four ring macros (16.72 x 42.0 um) stand in two
-columns of two at the boundary between the checker and generator zones. The
-generator zone takes the east part in four columns that end at the south edge,
+counters, 8.36 x 33.6 um). The ring macros (16.72 x 42.0 um) stand in two
+columns at the boundary between the checker and generator zones, even lanes in
+the west column and odd lanes in the east one, each level with its lane's band.
+The generator zone takes the east part in one column for each lane, ending at
+the south edge,
 lane 0 at the west, with the two generator macros of each lane, the calendars
 above them and the APB block under the north edge. Each macro's pin edge faces
 the logic that reads it, and no macro stands in front of another's pin edge.
@@ -484,20 +488,20 @@ the logic that reads it, and no macro stands in front of another's pin edge.
 
    * - Edge
      - Ports
-     - Count at ``LANES`` = 4
+     - Count at ``LANES`` = 3
    * - south
      - ``gen_*``, ``mux_hold``
-     - 4 * (128 + 7 + 1 + 1 + 16 + 1) = 616
+     - 3 * (128 + 7 + 1 + 1 + 16 + 1) = 462
    * - west
      - ``chk_*``
-     - 4 * (128 + 7 + 1 + 1 + 16) = 612
+     - 3 * (128 + 7 + 1 + 1 + 16) = 459
    * - north
      - APB, ``frame_pulse``, ``pclk``, ``presetn``, ``rst_n``, ``clk`` at the
        east end
      - 16 + 4 + 32 + 32 + 2 + 1 + 3 + 1 = 91
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 2 + 10 + 10 = 22
+     - 2 + 8 + 8 = 18
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which feeds
 down through straps on M5 to M7 and over the macros, and the block's supply
@@ -529,11 +533,17 @@ Derived sizes
      - 128 bits x 1.475 GHz
      - 188.8 Gb/s
    * - macro area
-     - 20 x 8.36 x 33.6 + 4 x 16.72 x 42.0 um2
-     - 8,427 um2
+     - 15 x 8.36 x 33.6 + 3 x 16.72 x 42.0 um2
+     - 6,320 um2
+   * - standard cells
+     - first synthesis, every flop at scan-flop size
+     - 12,795 um2
    * - core outline
-     - (cells + macros) / 0.63 at 1.6:1, from the first synthesis
-     - in the run record of the first placement
+     - (12,795 + 6,320) / 0.63 at 1.6:1
+     - 220.320 x 137.700 um (30,338 um2)
+   * - die outline
+     - core and its margin to the rows
+     - 223.776 x 139.860 um (31,297 um2)
    * - loop budget
      - 677.9 ps - 20 ps uncertainty - setup - clock-to-Q, less 5% OCV
      - about 560 ps of logic

@@ -1,0 +1,80 @@
+Testbench, coverage and mutants
+===============================
+
+These runs judged the RTL and its testbench with the sign-off command's
+function groups, ``signoff run signoff/canopy_tse.toml --only
+lock,design,bench,coverage,mutants -j 4``, on the RTL of commit ``cfc0329``
+and the testbench committed after it.
+
+Bench
+-----
+
+All eleven runs print BENCH PASS in Verilator: ``workload``, ``resets``,
+``apb`` and the eight model cases. The workload run keeps every calendar slot
+of every lane valid with frames back to back and gives these figures:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 56 s
+   figures: bench_lane_gbps=188.82 bench_gen_latency=7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``bench_lane_gbps``, lowest over lanes and directions
+     - at least 188.8
+     - 188.82
+   * - ``bench_max_gen_latency``, cycles from calendar slot to output word
+     - at most 8
+     - 7
+
+The bench's own scoreboard checks every generated word and each channel's
+bytes per frame against the Cm that it signalled a frame ahead, in every run.
+The eight cases compare the generator outputs with the reference model bit
+for bit and cycle for cycle, and the final register reads with the model's.
+
+Coverage
+--------
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 98 s
+           note: 6 points in constant functions, or in code that constants switch off, are not counted
+
+Mutants
+-------
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 581 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The control-logic draw passed and the draw over all modules missed by two
+mutants. The survivors over all modules were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Behaviour that was weakly tested
+   * - 3
+     - lane 0 generator staging busy flag, which refuses a rate write to the
+       staged channel
+   * - 6
+     - bit 53 of an error counter, which no short run reaches
+   * - 7
+     - lane 2 shadow calendar writes after a first swap
+   * - 10
+     - lane 1 event ring dropped-event count
+   * - 20
+     - lane 0 checker byte count for q' of 14 to 16
+   * - 22
+     - lane 1 checker sync flag update
+
+Each draws its mutant in one lane, so the tests that catch these must run on
+every lane. Control survivors 107 (lane 1 run counter under a resync) and 109
+(lane 2 checker rate read beside a word of its channel) also need tests. Until
+the mutant check passes, it stands in ``signoff/pending``.
