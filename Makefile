@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place check early lock model equiv sim ci versions
+.PHONY: synth floorplan place cts route final clock_check check early lock model equiv sim ci versions
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -68,17 +68,49 @@ PLACE_COMMAND = FLOW_INPUT=$(BUILD)/power.odb $(LAYOUT) flow/place.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb $(BUILD)/place.def,$(PLACE_COMMAND))
 
+CTS_INPUTS = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(BUILD)/place.odb
+CTS_COMMAND = FLOW_INPUT=$(BUILD)/place.odb $(LAYOUT) flow/cts.tcl
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(BUILD)/cts.odb $(BUILD)/cts.def,$(CTS_COMMAND))
+
+ROUTE_INPUTS = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(BUILD)/cts.odb
+ROUTE_COMMAND = FLOW_INPUT=$(BUILD)/cts.odb $(LAYOUT) flow/route.tcl
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route.odb $(BUILD)/route.def,$(ROUTE_COMMAND))
+
+# Final DEF, netlist and GDS
+# The register files and rings have no layout and stay black boxes in the GDS.
+PYTHON_EXE ?= python3
+FINAL_DIR = $(BUILD)/final
+FINAL_INPUTS = flow/setup.tcl flow/final.tcl $(FUNC_SDC) $(BUILD)/route.odb
+FINAL_COMMAND = FLOW_INPUT=$(BUILD)/route.odb $(LAYOUT) flow/final.tcl
+GDS_INPUTS = scripts/write_gds.py $(FINAL_DIR)/$(DESIGN_TOP).def
+GDS_COMMAND = $(PYTHON_EXE) scripts/write_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --top $(DESIGN_TOP) \
+	--out $(FINAL_DIR)/$(DESIGN_TOP).gds
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).v,$(FINAL_COMMAND))
+	$(call stage,gds,$(GDS_INPUTS),$(FINAL_DIR)/$(DESIGN_TOP).gds,$(GDS_COMMAND))
+
+# Clock insertion, skew and port spread on a layout with its tree
+# CLOCK_LIMITS tightens or eases the limits, for example CLOCK_LIMITS="skew=40".
+CLOCK_DB ?= $(BUILD)/cts.odb
+CLOCK_LIMITS ?=
+clock_check: cts
+	FLOW_INPUT=$(CLOCK_DB) CLOCK_LIMITS="$(CLOCK_LIMITS)" $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1; \
+	status=$$?; grep '^clock check' $(BUILD)/clock_check.log; exit $$status
+
 # Floorplan and scan targets on the placed design
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
 	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef
+	python3 scripts/check_slack.py --log $(BUILD)/place.log --key place_wns
 
 # Constraints and taps before routing
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # Sign-off groups that need only the sources
-SIGNOFF_GROUPS ?= lock,design,bench
+SIGNOFF_GROUPS ?= lock,design,bench,mutants
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS) -j 4 --out build/signoff/groups
 

@@ -41,6 +41,12 @@ report_checks -corner ss -path_delay max -format end -group_path_count 200 > $re
 puts [format "placed timing at ss: wns %.1f ps, tns %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 report_design_area
 
+# Connect and check the supplies
+# Repair added buffers and ties, so every supply pin is joined again before the check.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Write the placement
 write_db $::env(BUILD)/place.odb
 write_def $::env(BUILD)/place.def

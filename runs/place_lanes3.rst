@@ -86,6 +86,13 @@ signal above M7, and 8 closed scan chains holding all 19,052 scan flops
 (six of 3,132 or 3,133 flops in the lanes, 88 in the shared core logic and
 169 in the ``pclk`` domain).
 
+The check was seen to fail on a DEF broken on purpose outside the
+repository, with a macro turned to MX, two macros overlapping, cells inside a
+halo and a generator pin moved to the north edge: it reported four failures.
+``scripts/check_slack.py``, which fails CI on a negative placed slack that
+``signoff/pending`` does not list, was seen to fail on this run's slack with
+no open item.
+
 .. image:: place_lanes3.png
    :width: 600
 
