@@ -259,10 +259,12 @@ Generator pipeline
      - frame control, slot counter, active calendar read, first-word flag of
        the channel in this frame, restart flag taken
    * - G1
-     - read address to the rate and state memories
+     - read address to the state memory; the rate memory, read from the G0
+       register one cycle earlier, has its data registered beside it
    * - G2
-     - memory read data registered beside the memories, staging overrides,
-       bypass selects from channel compares
+     - state memory data registered beside the memory, staging overrides,
+       sums precomputed from the rate fields, bypass selects from channel
+       compares
    * - G3
      - the loop: context bypass, frame update, accumulate and compare, jump
        select, result register

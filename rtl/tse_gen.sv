@@ -266,9 +266,13 @@ module tse_gen (
   logic       g1_stage_accepted;
   logic       g1_stage_applied;
   logic       g0_staged;
+  logic       g0_stage_accepted;
+  logic       g0_stage_applied;
 
-  assign g1_gate_en = g0_active | g1_active | rst;
-  assign g0_staged  = g0_valid & (g0_ch == staged_ch);
+  assign g1_gate_en        = g0_active | g1_active | rst;
+  assign g0_staged         = g0_valid & (g0_ch == staged_ch);
+  assign g0_stage_accepted = g0_staged & (stage_phase == STAGE_ACCEPTED);
+  assign g0_stage_applied  = g0_staged & (stage_phase == STAGE_APPLIED);
 
   tse_clock_gate u_g1_gate (
     .clk         (clk),
@@ -295,8 +299,8 @@ module tse_gen (
       g1_first          <= g0_first;
       g1_restart        <= g0_restart;
       g1_cold           <= g0_cold;
-      g1_stage_accepted <= g0_staged & (stage_phase == STAGE_ACCEPTED);
-      g1_stage_applied  <= g0_staged & (stage_phase == STAGE_APPLIED);
+      g1_stage_accepted <= g0_stage_accepted;
+      g1_stage_applied  <= g0_stage_applied;
       if (g0_active) begin
         seen <= (g0_start ? 128'd0 : seen) | g0_hot;
       end
@@ -338,8 +342,14 @@ module tse_gen (
   logic        sw_state_wb;
   logic        sw_state_rd;
   logic        sw_rate_rd;
-  logic        rate_sw_issue;
   logic        state_sw_issue;
+  logic        rate_rd_want;
+  logic        rate_meet;
+  logic        g1_forward;
+  logic [63:0] g1_forward_data;
+  logic        late_forward;
+  logic [63:0] late_forward_data;
+  logic [63:0] gm_rate;
 
   // Give the rate write port to the staged commit first
   assign rate_mem_wr_en   = commit_now | rate_wr_req;
@@ -351,20 +361,25 @@ module tse_gen (
   assign state_hit        = g3_valid & (g3_ch == g1_ch);
   assign traffic_state_rd = g1_valid & ~state_hit;
 
-  // Forward a rate write to the same entry instead of reading it, and read nothing for an applied staged rate
+  // Forward a rate write to the G1 word's entry, and take nothing from the memory for an applied staged rate
   assign rate_forward    = g1_valid & ~g1_stage_applied & rate_mem_wr_en & (rate_mem_wr_addr == g1_ch);
   assign traffic_rate_rd = g1_valid & ~g1_stage_applied & ~rate_forward;
 
-  // Serve a software read at the channel's word, its write-back or a cycle without a word; the address then follows g1_valid alone
+  // Serve a software read at the channel's word, its write-back or a cycle without a word; the state address then follows g1_valid alone
   assign rd_open        = rd_req & ~rd_capture & ~rd_ack_q & ~rd_abort;
   assign sw_state_wb    = rd_open & rd_sel & state_wr_en & (state_wr_addr == rd_ch);
   assign sw_state_rd    = rd_open & rd_sel & ~sw_state_wb & (traffic_state_rd ? (g1_ch == rd_ch) : ~g1_valid);
   assign sw_rate_rd     = rd_open & ~rd_sel & (traffic_rate_rd ? (g1_ch == rd_ch) : (~g1_valid & ~(rate_mem_wr_en & (rate_mem_wr_addr == rd_ch))));
   assign state_sw_issue = sw_state_rd & ~traffic_state_rd;
-  assign rate_sw_issue  = sw_rate_rd & ~traffic_rate_rd;
 
-  assign rate_rd_en    = traffic_rate_rd | rate_sw_issue;
-  assign rate_rd_addr  = g1_valid ? g1_ch : rd_ch;
+  // Read the rate memory from G0, a cycle ahead of the state memory, so that the rate terms get a cycle of their own.
+  // A cycle without a G0 word reads the software channel ahead of its request, because a software rate read issues only when G1 is empty.
+  // rd_ch and rd_sel must therefore be stable for a cycle before rd_req rises.
+  assign rate_rd_addr = g0_valid ? g0_ch : rd_ch;
+  assign rate_rd_want = g0_valid ? ~g0_stage_applied : ~rd_sel;
+  assign rate_meet    = rate_mem_wr_en & (rate_mem_wr_addr == rate_rd_addr);
+  assign rate_rd_en   = rate_rd_want & ~rate_meet;
+
   assign state_rd_en   = traffic_state_rd | state_sw_issue;
   assign state_rd_addr = g1_valid ? g1_ch : rd_ch;
 
@@ -392,6 +407,58 @@ module tse_gen (
     .wr_addr (state_wr_addr),
     .wr_data (state_wr_data)
   );
+
+  // Hold a rate write that met the read for one cycle
+  // The flag is clocked on every write and in the cycle after, so it clears by itself.
+  logic forward_gate_en;
+  logic forward_clk;
+
+  assign forward_gate_en = rate_mem_wr_en | g1_forward | rst;
+
+  tse_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_gate_en),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    if (rst) begin
+      g1_forward <= 1'b0;
+    end else begin
+      g1_forward <= rate_meet;
+    end
+  end
+
+  always_ff @(posedge forward_clk) begin
+    g1_forward_data <= rate_mem_wr_data;
+  end
+
+  // Register the rate beside the memory, with the newest write or an applied staged rate in place of the read data
+  // Take the staged rate that this edge loads, because a frame start at this edge can already stage the next channel.
+  logic        rate_gate_en;
+  logic        rate_clk;
+  logic        rate_from_memory;
+  logic [63:0] staged_rate_next;
+  logic [63:0] rate_override;
+
+  assign late_forward      = rate_forward | g1_forward;
+  assign late_forward_data = rate_forward ? rate_mem_wr_data : g1_forward_data;
+  assign staged_rate_next  = stage_gate_en ? stage_rate : staged_rate;
+  assign rate_from_memory  = ~g1_stage_applied & ~late_forward;
+  assign rate_override     = g1_stage_applied ? staged_rate_next : late_forward_data;
+  assign rate_gate_en      = g1_active | rd_req | rst;
+
+  tse_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_gate_en),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    gm_rate <= rate_from_memory ? rate_rd_data : rate_override;
+  end
 
   // Return the software read
   logic rd_gate_en;
@@ -422,7 +489,7 @@ module tse_gen (
     if (sw_state_wb) begin
       rd_data_q <= state_wr_data;
     end else if (rd_capture) begin
-      rd_data_q <= rd_capture_state ? state_rd_data : rate_rd_data;
+      rd_data_q <= rd_capture_state ? state_rd_data : gm_rate;
     end
   end
 
@@ -442,8 +509,6 @@ module tse_gen (
   logic        gm_cold;
   logic        gm_stage_accepted;
   logic        gm_stage_applied;
-  logic        gm_forward;
-  logic [63:0] gm_forward_data;
 
   assign gm_gate_en = g1_active | gm_active | rst;
 
@@ -464,7 +529,6 @@ module tse_gen (
       gm_cold           <= 1'b0;
       gm_stage_accepted <= 1'b0;
       gm_stage_applied  <= 1'b0;
-      gm_forward        <= 1'b0;
     end else begin
       gm_active         <= g1_active;
       gm_valid          <= g1_valid;
@@ -474,13 +538,11 @@ module tse_gen (
       gm_cold           <= g1_cold;
       gm_stage_accepted <= g1_stage_accepted;
       gm_stage_applied  <= g1_stage_applied;
-      gm_forward        <= rate_forward;
     end
   end
 
   always_ff @(posedge gm_clk) begin
-    gm_ch           <= g1_ch;
-    gm_forward_data <= rate_mem_wr_data;
+    gm_ch <= g1_ch;
   end
 
   // G2 read data, staging overrides, rate terms, bypass selects
@@ -513,9 +575,6 @@ module tse_gen (
 
   logic [15:0]  rate_cm_base;
   logic [15:0]  rate_frac;
-  logic [81:0]  terms_memory;
-  logic [81:0]  terms_forward;
-  logic [81:0]  terms_staged;
   logic [81:0]  rate_terms;
   logic [2:0]   match;
   logic [3:0]   pick;
@@ -559,32 +618,16 @@ module tse_gen (
             r_prime[1], r_prime[0], full};
   endfunction
 
-  // Prepare the terms of each rate source apart and select them last, to keep the memory path short
-  assign terms_memory  = word_terms(rate_rd_data);
-  assign terms_forward = word_terms(gm_forward_data);
-  assign terms_staged  = word_terms(staged_rate);
-
-  always_comb begin
-    if (gm_stage_applied) begin
-      rate_terms = terms_staged;
-    end else if (gm_forward) begin
-      rate_terms = terms_forward;
-    end else begin
-      rate_terms = terms_memory;
-    end
-  end
+  assign rate_terms = word_terms(gm_rate);
 
   // Take cm_base and frac from the staging once the swap is accepted
   always_comb begin
     if (gm_stage_applied | gm_stage_accepted) begin
       rate_cm_base = staged_rate[40:25];
       rate_frac    = staged_rate[56:41];
-    end else if (gm_forward) begin
-      rate_cm_base = gm_forward_data[40:25];
-      rate_frac    = gm_forward_data[56:41];
     end else begin
-      rate_cm_base = rate_rd_data[40:25];
-      rate_frac    = rate_rd_data[56:41];
+      rate_cm_base = gm_rate[40:25];
+      rate_frac    = gm_rate[56:41];
     end
   end
 
