@@ -29,7 +29,8 @@ set row_height 0.27
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+# Take the width from the aspect, which the grid of rows and sites can hold exactly, and let utilization round.
+set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 
 # Make the die
 # The side margins are 1.6 times the top and bottom ones, so that the die keeps the core's aspect.
