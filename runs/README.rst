@@ -29,3 +29,13 @@ figure was not read.
      - not run
      - 13,132 (cells), 6,320 (macros)
      - ``place_lanes3.rst``
+   * - place_ratefix
+     - ``b1e1f9c``
+     - placement
+     - +14.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,083 (cells), 6,320 (macros)
+     - ``place_ratefix.rst``
