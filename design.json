@@ -64,6 +64,7 @@
       "+test=apb",
       "+case=cm_error",
       "+case=dead_channel",
+      "+case=every_channel",
       "+case=errors",
       "+case=frame_pulse",
       "+case=gmp_edges",

@@ -346,8 +346,9 @@ windows hold no register.
 Write-only registers (``SWAP``, ``RESTART``) read as 0. A 64-bit entry at
 offset X has its low half at X and its high half at X + 4.
 Reading the low half latches the high half, and reading any high half returns
-the latch. Writing a rate entry's low half stores it, and writing the high half
-writes the entry.
+the latch. Writing a rate entry's low half stores it in the lane's holding
+register, and writing any high half writes that entry from the holding
+register, which keeps its value for further high-half writes.
 
 Entry layouts
 ~~~~~~~~~~~~~

@@ -170,7 +170,8 @@ happens only when cm_base + 1 exceeds 16 * ``W`` with a non-zero fraction or
 with ``q`` above 16, the word carries 16 bytes and the sticky status bit
 ``STATUS.gen_rate_error`` (``STATUS.chk_rate_error`` in the checker) is set.
 The frame then carries fewer bytes than its Cm. ``W`` = 0 is outside the range,
-and the lane then applies the rule above as written.
+and the lane then applies the rule above as written: every word carries, so it
+takes q + 1 bytes, or q + 2 when r + d is 0.
 
 A channel that receives more or fewer than ``W`` words in a frame is mapped by
 the same rule, word by word, and its frame carries a byte count other than Cm.

@@ -16,7 +16,7 @@ from tse_model import (  # noqa: E402
     GLOBAL_SCRATCH, IN_SYNC0, LANE_WINDOW, MASK32, MASK128, RESTART, RING, RING_CTRL, RING_PTR,
     SEED, SHADOW_CAL, SLOTS, STATUS, STATUS_CHK_RATE_ERROR, STATUS_GEN_RATE_ERROR,
     STATUS_PULSE_OVERRUN, SWAP, SYNC_LOSS_COUNT, ZERO_SEED_STATE, Engine, Loopback, ModelError,
-    payload_mask, rate_value,
+    pack_rate, payload_mask, rate_value,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -921,6 +921,174 @@ def frame_pulse():
     return scenario, check
 
 
+def every_channel():
+    scenario = Scenario("every_channel", "all 128 channels of every lane through sync, two swaps, frozen rings",
+                        909, 2)
+    rng = scenario.random
+    period = 81
+    first_pulse = 2
+    frames_a = 18
+    frames_b = 16
+    plans = {}
+
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    for lane in range(LANES):
+        order = list(range(128))
+        rng.shuffle(order)
+
+        # calendar A: a channel of W = 0, channels of q = 14 and 15, and 72 single slots
+        zero_a, q14, q15 = order[0:3]
+        singles_a = order[3:75]
+        slots_a = [zero_a] * 2 + [q14] * 3 + [q15] * 3 + singles_a
+        # calendar B: the other 53 channels, with q = 16 and a second W = 0 channel, and 25 single
+        # channels of calendar A, so that every slot of the shadow bank is written after the first swap
+        q16, zero_b = order[75:77]
+        singles_b = order[77:128]
+        slots_b = [q16] * 2 + [zero_b] * 2 + singles_b + singles_a[47:72]
+        rng.shuffle(slots_a)
+        rng.shuffle(slots_b)
+        # keep the q = 14 words together on lane 1, so that they take the bypass
+        if lane == 1:
+            slots_a = [ch for ch in slots_a if ch != q14]
+            slots_a[40:40] = [q14] * 3
+
+        rates = {
+            zero_a: pack_rate(0, 5 + lane, 0, 2 * (7 + lane), 0),
+            zero_b: pack_rate(0, 9 + lane, 0, 2 * (11 + lane), 0),
+            q14: rate_value(3, 14 * 3 + 2, rng.randint(1, 0xFFFF)),
+            q15: rate_value(3, 15 * 3 + 1, rng.randint(1, 0xFFFF)),
+            q16: rate_value(2, 32, rng.randint(0x8000, 0xFFFF)),
+        }
+        for ch in singles_a + singles_b:
+            frac = rng.choice([0, rng.randint(1, 0xFFFF)])
+            rates[ch] = rate_value(1, rng.choice([5, 8, 12, 15]), frac)
+
+        # stage the q = 14 channel with its own rate before writing the entry, which must still be allowed
+        scenario.setup_write(lane, CTRL, 80 << 16 | 3)
+        scenario.setup_write(lane, SEED, 0x0ACE000 + 0x1111 * lane)
+        staged = rates[q14]
+        scenario.setup_write(lane, GEN_STAGE_LO, staged & MASK32)
+        scenario.setup_write(lane, GEN_STAGE_HI, staged >> 32)
+        scenario.setup_write(lane, GEN_STAGE_CH, 0x80000000 | q14)
+
+        # write the rates by low half, which the lane holds across the high-half writes
+        groups = {}
+        for ch in sorted(rates):
+            groups.setdefault(rates[ch] & MASK32, []).append(ch)
+        for low, members in sorted(groups.items()):
+            for base in (GEN_RATE, CHK_RATE):
+                scenario.setup_write(lane, base + 8 * members[0], low)
+                for ch in members:
+                    scenario.setup_write(lane, base + 8 * ch + 4, rates[ch] >> 32)
+        for slot, ch in enumerate(slots_a):
+            scenario.setup_write(lane, SHADOW_CAL + 4 * slot, 0x80 | ch)
+        scenario.setup_write(lane, SWAP, 1)
+        plans[lane] = {"a": singles_a + [zero_a, q14, q15], "b": singles_b + [q16, zero_b],
+                       "slots_a": slots_a, "slots_b": slots_b, "q14": q14, "rates": rates,
+                       "special": [zero_a, q14, q15, q16, zero_b]}
+
+    # calendar A: Cm errors in frames 8 and 9, resyncs in 10 to 12, freezes in 13 to 15
+    scenario.pulse_train(first_pulse, period, frames_a)
+    for lane in range(LANES):
+        scenario.write_at(frame_edge(10 + lane) + 5, lane, RESTART, 0x200 | plans[lane]["a"][70])
+        scenario.write_at(frame_edge(13 + lane) + 5, lane, RING_CTRL, 1)
+
+    # calendar B is written while the lanes wait for pulses, then swapped in
+    cycle = frame_edge(frames_a) + 80 + 40
+    for lane in range(LANES):
+        for slot, ch in enumerate(plans[lane]["slots_b"]):
+            if ch is not None:
+                cycle = scenario.write_after(cycle, lane, SHADOW_CAL + 4 * slot, 0x80 | ch)
+    for lane in range(LANES):
+        cycle = scenario.write_after(cycle, lane, SWAP, 1)
+    pulse_b = cycle + 120
+    scenario.pulse_train(pulse_b, period, frames_b)
+
+    def frame_edge_b(frame):
+        return frame_start_edge(pulse_b, period, frame)
+
+    # calendar B: Cm errors in frame 8, resyncs in 9 to 11
+    for lane in range(LANES):
+        scenario.write_at(frame_edge_b(9 + lane) + 5, lane, RESTART, 0x200 | plans[lane]["b"][40])
+    scenario.traffic = frame_edge_b(frames_b) + 80 + 8 + 2 + SETTLE + 20
+
+    plain = simulate(scenario)
+    number_b = frames_a
+
+    # Cm errors on the first two thirds of calendar A and half of calendar B
+    for lane in range(LANES):
+        channels_a = plans[lane]["a"]
+        for index, ch in enumerate(channels_a[:48]):
+            entry = channel_words(plain, lane, ch, 8 + index % 2)[0]
+            scenario.cm_overrides[(lane, received_cycle(scenario, entry))] = entry["cm"] ^ 0x0100
+        for ch in plans[lane]["b"][:26]:
+            entry = channel_words(plain, lane, ch, number_b + 8)[0]
+            scenario.cm_overrides[(lane, received_cycle(scenario, entry))] = entry["cm"] + 2
+
+    # single errored words in sync: six events before each freeze, then dropped ones
+    expected_bits = [{} for _ in range(LANES)]
+
+    def mask_word(lane, entry, mask):
+        scenario.masks[(lane, received_cycle(scenario, entry))] = mask
+        ch = entry["channel"]
+        bits = bin(mask & payload_mask(entry["bytes"])).count("1")
+        expected_bits[lane][ch] = expected_bits[lane].get(ch, 0) + bits
+
+    for lane in range(LANES):
+        zero_a, q14, q15, q16, zero_b = plans[lane]["special"]
+        kept = [zero_a, q14, q15] + plans[lane]["a"][50:53]
+        for index, ch in enumerate(kept):
+            entry = channel_words(plain, lane, ch, 7)[-1]
+            mask_word(lane, entry, 1 << (127 - 3 * index) | 1 << (100 - index))
+        for frame, channels in ((16, [zero_a, q14]), (17, [q15] + plans[lane]["a"][55:57])):
+            for ch in channels:
+                mask_word(lane, channel_words(plain, lane, ch, frame)[0], 0xF0 << 112)
+        for ch in (q16, zero_b, plans[lane]["b"][30]):
+            mask_word(lane, channel_words(plain, lane, ch, number_b + 12)[-1], 0x3 << 96)
+
+    for lane in range(LANES):
+        plan = plans[lane]
+        for offset in (STATUS, GEN_FRAME_NO, CHK_FRAME_NO, CM_ERR_COUNT, SYNC_LOSS_COUNT, RING_CTRL, RING_PTR):
+            scenario.read(lane, offset)
+        for word in range(4):
+            scenario.read(lane, IN_SYNC0 + 4 * word)
+        for index in range(6):
+            scenario.read_entry(lane, RING + 8 * index)
+        for ch in plan["special"] + plan["a"][50:57] + [plan["b"][30]]:
+            scenario.read_entry(lane, ERR_BITS + 8 * ch)
+        for ch in plan["special"]:
+            scenario.read_entry(lane, CHK_STATE + 8 * ch)
+            scenario.read_entry(lane, GEN_STATE + 8 * ch)
+        scenario.read(lane, GEN_STAGE_CH)
+        scenario.read_entry(lane, GEN_RATE + 8 * plan["q14"])
+        for slot in range(0, SLOTS, 3):
+            scenario.read(lane, SHADOW_CAL + 4 * slot)
+            if plan["slots_b"][slot] is not None:
+                scenario.read(lane, ACTIVE_CAL + 4 * slot)
+
+    def check(result):
+        for lane in range(LANES):
+            plan = plans[lane]
+            model = result.lane(lane)
+            assert all(model.in_sync), f"lane {lane}: channels out of sync"
+            for ch in plan["a"] + plan["b"]:
+                flags = [flag for _, flag in sync_changes(result, lane, ch)]
+                assert flags and flags[0] == 1 and flags[-1] == 1, (lane, ch, flags)
+            lost = sum(1 for ch in range(128) if 0 in [flag for _, flag in sync_changes(result, lane, ch)])
+            assert model.sync_loss_count == lost == 48 + 26 + 2, (lane, model.sync_loss_count, lost)
+            assert model.ring_ptr == 6 and model.ring_dropped == 8, (model.ring_ptr, model.ring_dropped)
+            for ch, bits in expected_bits[lane].items():
+                assert model.err_bits[ch] == bits, (lane, ch, model.err_bits[ch], bits)
+            sizes = {entry["bytes"] for entry in model.gen_trace if entry["channel"] in plan["special"]}
+            assert {7 + lane, 11 + lane, 14, 15, 16} <= sizes, sizes
+            assert model.gen_stage_ch == plan["q14"]
+        print(f"  every channel of {LANES} lanes in sync, {result.lane(0).sync_loss_count} losses a lane, "
+              f"8 events dropped")
+    return scenario, check, plain
+
+
 def load_case(path):
     """Read a .case file back into a scenario and its expected G and R records."""
     scenario = Scenario(os.path.basename(path)[:-5], "", 0, 1)
@@ -980,7 +1148,8 @@ def replay_case(path):
     return len(samples), len(expected_reads)
 
 
-BUILDERS = [trace_basic, gmp_edges, swap_resize, restart, errors, cm_error, dead_channel, frame_pulse]
+BUILDERS = [trace_basic, gmp_edges, swap_resize, restart, errors, cm_error, dead_channel, frame_pulse,
+            every_channel]
 
 
 def main():

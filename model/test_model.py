@@ -147,6 +147,14 @@ def test_gmp_step_at_the_widest_sum():
     assert word_bytes(17, 0) == (16, True)
 
 
+def test_zero_words_carry_q_plus_two():
+    # W = 0 with r = 0 wraps and carries at every word, and acc stays where it was
+    assert gmp_step(0, 0, 5, 0, 0) == (6, 1, 0)
+    assert gmp_step(7, 0, 13, 0, 0) == (14, 1, 7)
+    assert word_bytes(*gmp_step(0, 0, 14, 0, 0)[:2]) == (16, False)
+    assert word_bytes(*gmp_step(0, 0, 15, 0, 0)[:2]) == (16, True)
+
+
 # lane generator
 
 def single_lane(frame_words, calendar, rates, seed=0x1357, chk=True):
@@ -417,6 +425,31 @@ def test_high_half_returns_the_latch():
     assert engine.read(GEN_RATE + 8 * 2 + 4) == (True, rate_value(80, 1000, 0x4321) >> 32)
     assert engine.read(GEN_RATE + 8 * 2) == (True, rate_value(80, 900, 0x1111) & 0xFFFFFFFF)
     assert engine.read(ERR_BITS + 8 * 7 + 4) == (True, rate_value(80, 900, 0x1111) >> 32)
+
+
+def test_low_half_serves_later_high_writes():
+    engine = Engine(lanes=1)
+    low = rate_value(1, 8, 0) & 0xFFFFFFFF
+    assert engine.write(GEN_RATE + 8 * 3, low)
+    assert engine.write(GEN_RATE + 8 * 3 + 4, 0x1000)
+    assert engine.write(GEN_RATE + 8 * 4 + 4, 0x2000)
+    assert engine.write(CHK_RATE + 8 * 5 + 4, 0x3000)
+    assert engine.read(GEN_RATE + 8 * 4) == (True, low)
+    assert engine.read(GEN_RATE + 8 * 4 + 4) == (True, 0x2000)
+    assert engine.read(CHK_RATE + 8 * 5) == (True, low)
+
+
+def test_staged_entry_written_before_the_swap():
+    engine = Engine(lanes=1)
+    value = rate_value(3, 44, 0x1234)
+    assert engine.write(GEN_STAGE_LO, value & 0xFFFFFFFF)
+    assert engine.write(0x01C, value >> 32)
+    assert engine.write(0x014, 0x80000000 | 6)
+    assert engine.write(GEN_RATE + 8 * 6, value & 0xFFFFFFFF)
+    assert engine.write(GEN_RATE + 8 * 6 + 4, value >> 32)
+    assert engine.write(SWAP, 1)
+    assert not engine.write(GEN_RATE + 8 * 6 + 4, value >> 32)
+    assert engine.write(GEN_RATE + 8 * 7 + 4, value >> 32)
 
 
 def test_read_and_clear():

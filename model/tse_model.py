@@ -660,7 +660,8 @@ class Lane:
         if not high:
             self.holding = data
             return True
-        if generator and self.swap_pending and self.gen_stage_valid and ch == self.gen_stage_ch & 0x7F:
+        staged = generator and ch == self.gen_stage_ch & 0x7F
+        if staged and ((self.swap_pending and self.gen_stage_valid) or self.stage_phase):
             return False
         memory[ch] = (data << 32 | self.holding) & MASK64
         return True

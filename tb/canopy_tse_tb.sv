@@ -657,7 +657,10 @@ module canopy_tse_tb;
     logic [152:0] seen;
     for (int lane = 0; lane < LANES; lane++) begin
       key = longint'(lane) * 64'h1_0000_0000 + t;
-      expected = case_expect.exists(key) ? case_expect[key] : '0;
+      // Look up the key only when it exists: reading a missing key would add it with a random value.
+      expected = '0;
+      if (case_expect.exists(key))
+        expected = case_expect[key];
       seen = {s_start[lane], s_valid[lane], s_channel[lane], s_cm[lane], s_data[lane]};
       if (seen !== expected) begin
         errors = errors + 1;
@@ -1150,6 +1153,9 @@ module canopy_tse_tb;
     wait_clk(140);
   endtask
 
+  // plan channels whose checker rates are read under load
+  int live_reads[4] = '{0, 2, 5, 7};
+
   task automatic run_workload();
     int lowest;
     real rate;
@@ -1190,6 +1196,25 @@ module canopy_tse_tb;
         inject_armed[lane] = 1'b1;
       end
       wait_clk(5 * frame_words + 13);
+    end
+
+    // read entries of live channels at full load, where every read shares a cycle with a word
+    $display("workload: reading live rate and context entries");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int c;
+      logic [63:0] entry;
+      foreach (live_reads[i]) begin
+        c = plan_channel[lane][live_reads[i]];
+        reg_check(lane_reg(lane, REG_CHK_RATE + 14'(8 * c)), plan_rate[lane][live_reads[i]][31:0]);
+      end
+      reg_check(lane_reg(lane, REG_CHK_RATE + 14'(8 * c + 4)), plan_rate[lane][live_reads[3]][63:32]);
+      for (int k = 1; k < PLAN_CHANNELS; k += 5) begin
+        c = plan_channel[lane][k];
+        reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * c)), plan_rate[lane][k][31:0]);
+        reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * c + 4)), plan_rate[lane][k][63:32]);
+      end
+      reg_read64(lane_reg(lane, REG_GEN_STATE + 14'(8 * plan_channel[lane][3])), entry);
+      reg_read64(lane_reg(lane, REG_CHK_STATE + 14'(8 * plan_channel[lane][4])), entry);
     end
 
     wait (clk_edges > traffic_base + 60 * frame_words);
@@ -1565,6 +1590,9 @@ module canopy_tse_tb;
     check_checkers();
   endtask
 
+  int commit_channel[LANES];
+  logic [63:0] commit_rate[LANES];
+
   task automatic run_apb();
     logic [31:0] data;
     logic [63:0] value_a;
@@ -1787,6 +1815,52 @@ module canopy_tse_tb;
       entry = {5'd0, m_cn[0][c], m_d_next[0][c], m_d[0][c], m_acc[0][c], m_prbs[0][c]};
       reg_check(lane_reg(0, REG_GEN_STATE + 14'(8 * c)), entry[31:0]);
       reg_check(lane_reg(0, REG_GEN_STATE + 14'(8 * c + 4)), entry[63:32]);
+    end
+
+    // Frames of 400 words keep each step of the commit open long enough for three writes.
+    $display("apb: rate writes against a staged commit");
+    frame_words = 400;
+    for (int lane = 0; lane < LANES; lane++) begin
+      commit_channel[lane] = (lane == 0) ? 9 : (lane == LAST) ? 100 : 10 + lane;
+      commit_rate[lane] = rate_entry(5, 7, 3, 38, 16'h2222 + lane);
+      reg_write(lane_reg(lane, REG_GEN_STAGE_LO), commit_rate[lane][31:0]);
+      reg_write(lane_reg(lane, REG_GEN_STAGE_HI), commit_rate[lane][63:32]);
+      reg_write(lane_reg(lane, REG_GEN_STAGE_CH), 32'h8000_0000 | commit_channel[lane]);
+      write_rate(lane, REG_GEN_RATE, commit_channel[lane], rate_entry(4, 2, 1, 9, lane));
+      reg_write(lane_reg(lane, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
+      reg_write(lane_reg(lane, REG_SWAP), 32'h1);
+    end
+    @(clk_sample);
+    traffic_base = clk_edges + 8;
+    pulse_extra.delete();
+    pulse_first = 0;
+    pulse_period = frame_words;
+    pulse_last = 2 * frame_words;
+
+    // refused while the swap is pending, and then while the staged rate is committed
+    wait (clk_edges > traffic_base + 20);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane] + 4)), 32'h0, 1'b1);
+    wait (clk_edges > traffic_base + frame_words + 10);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane] + 4)), 32'h0, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(lane_reg(lane, REG_STATUS), 32'h2, 32'h7);
+
+    // open again once the staging valid bit has cleared
+    wait (clk_edges > traffic_base + 2 * frame_words + 10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_GEN_STAGE_CH), commit_channel[lane], 32'h8000_007F);
+      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane])), commit_rate[lane][31:0]);
+      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane] + 4)), commit_rate[lane][63:32]);
+      write_rate(lane, REG_GEN_RATE, commit_channel[lane], commit_rate[lane] ^ 64'h0000_0200_0000_0000);
+    end
+    wait (clk_edges > traffic_base + 3 * frame_words + LATENCY + 40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_STATUS), 32'h0, 32'h7);
+      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane])), commit_rate[lane][31:0]);
+      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane] + 4)), commit_rate[lane][63:32] ^ 32'h0000_0200);
+      reg_check(lane_reg(lane, REG_GEN_FRAME_NO), m_frames[lane], 32'hFFFF);
     end
   endtask
 
