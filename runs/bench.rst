@@ -76,5 +76,26 @@ mutants. The survivors over all modules were:
 
 Each draws its mutant in one lane, so the tests that catch these must run on
 every lane. Control survivors 107 (lane 1 run counter under a resync) and 109
-(lane 2 checker rate read beside a word of its channel) also need tests. Until
-the mutant check passes, it stands in ``signoff/pending``.
+(lane 2 checker rate read beside a word of its channel) also needed tests.
+
+Better tests
+------------
+
+A ninth case, ``every_channel``, runs all 128 channels of every lane through
+sync, loss, regain and a checker resync, swaps twice with the whole shadow
+bank rewritten in between, maps q of 14 to 16 and W = 0, and freezes the ring
+while errors arrive. The workload run reads rate and state entries of live
+channels at full load, and the apb run checks on every lane that a rate write
+to the staged channel is refused while the swap is pending or the stage is
+busy. The bench now has twelve runs. The mutant check then gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 296 s
+           note: survivor 6 (all): rtl/tse_err_counter.sv:242: u_lane_0.u_chk.u_counter.k4_value[53] stuck at 0
+      all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+      control pass 100 % (at least 70), 20 of 20 caught
+
+Survivor 6 needs an error counter past 2^53, which no short run reaches, and
+stays as a known weakness of the bench.
