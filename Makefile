@@ -96,7 +96,7 @@ final: route
 CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_LIMITS ?=
 clock_check: cts
-	FLOW_INPUT=$(CLOCK_DB) CLOCK_LIMITS="$(CLOCK_LIMITS)" $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1; \
+	@FLOW_INPUT=$(CLOCK_DB) CLOCK_LIMITS="$(CLOCK_LIMITS)" $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1; \
 	status=$$?; grep '^clock check' $(BUILD)/clock_check.log; exit $$status
 
 # Floorplan and scan targets on the placed design

@@ -69,3 +69,16 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 0.34]
 output_ns = [0.0, 0.3]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-stage synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"

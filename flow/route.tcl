@@ -1,0 +1,93 @@
+# Routing
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set report_dir $::env(BUILD)/reports
+file mkdir $report_dir
+
+# Bar cells
+set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Route globally
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Repair on global routes
+estimate_parasitics -global_routing
+puts [format "route: global routes, setup at ss wns %.1f ps tns %.1f ps, hold at ff wns %.1f ps tns %.1f ps" \
+  [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
+  [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Repair antennas
+# The technology LEF holds no antenna rules, so this is expected to find nothing.
+repair_antennas -jumper_only
+check_antennas
+
+# Keep M5 off the macro pin columns
+# On its own the router drops M5 vias straight onto the register files' M4 pins and pads the M4 towards the
+# macro's obstruction, 0.1 um inside the edge, which breaks spacing there. A blockage over each pin column makes
+# it reach the pins along M4 from outside. The blockages go once the routes stand.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set margin [expr {round(0.08 * $dbu)}]
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" && [$iterm getSigType] ne "CLOCK"} continue
+    set pin [$iterm getBBox]
+    if {![llength $box]} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
+        [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  lappend pin_blockages [odb::dbObstruction_create $block $m5 \
+    [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+puts "route: M5 kept off [llength $pin_blockages] macro pin columns"
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# Repair on extracted wires
+# The last few ps that the global routes did not foresee are repaired here, with the pin columns still blocked.
+repair_routed_timing -setup_margin 2 -hold_margin 3 -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+foreach blockage $pin_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# Fill the rows
+# Plain fillers only, because decap cells added after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Write the routes
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $::env(BUILD)/route.odb
+write_def $::env(BUILD)/route.def
+
+# Time on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/route_setup.rpt
+report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/route_hold.rpt
+puts [format "route: extracted, setup at ss wns %.1f ps tns %.1f ps, hold at ff wns %.1f ps tns %.1f ps" \
+  [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
+  [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+report_design_area
