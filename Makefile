@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock_check check early lock model equiv sim ci versions
+.PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci versions
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -120,9 +120,9 @@ model:
 	python3 model/make_cases.py --replay
 
 # Last layout netlist against the RTL
-LAST_DB := $(BUILD)/place.odb
+LAST_DB := $(BUILD)/route.odb
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
-equiv: place
+equiv: route
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	FLOW_INPUT=$(LAST_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv_netlist.log 2>&1
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
@@ -134,7 +134,16 @@ equiv: place
 sim:
 	$(SIMULATE)
 
-ci: model lock place check early equiv
+# Router markers, routed setup at SS and hold at FF, against the open items
+route_check: route
+	@test ! -s $(BUILD)/reports/route_drc.rpt || grep -qx 'route_drc .*' signoff/pending 2>/dev/null || \
+	  { echo "route: router DRC markers in $(BUILD)/reports/route_drc.rpt"; exit 1; }
+	python3 scripts/check_slack.py --log $(BUILD)/route.log --key route_setup_wns \
+	  --pattern 'route: extracted, setup at ss wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps'
+	python3 scripts/check_slack.py --log $(BUILD)/route.log --key route_hold_wns \
+	  --pattern 'hold at ff wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps'
+
+ci: model lock place check early route_check equiv
 
 versions:
 	@$(TOOL_VERSIONS)
