@@ -28,7 +28,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN_TOP)'
 verilog_design2_top: '$(DESIGN_TOP)'
-liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS),'$(abspath $(lib))')))]
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LAYOUT_LIBS),'$(abspath $(lib))')))]
 mode: replace
 golden_x: free
 coarse_cells: true
