@@ -24,6 +24,10 @@ SYNTH_LIBS := $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
+# Libraries of the layout netlist: the clock tree adds SLVT cells
+LAYOUT_LIBS := $(SYNTH_LIBS) $(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))))
+
 export THREADS DESIGN_TOP PLATFORM_DIR BUILD
 export SYNTH_LIBS RTL_FILES
 export SYNTH_SDC := $(FUNC_SDC)

@@ -82,3 +82,26 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
+
+# Bridge between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.ack_tag", "u_bridge.req", "u_bridge.req_tag"]
+reason = "four-phase request and acknowledge with a transfer tag, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
+to = ["u_regfile.rdata_q", "u_regfile.slverr_q"]
+reason = "the core half holds the answer stable from before it raises the acknowledge until the request falls; the APB half takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_wdata", "u_bridge.hold_addr"]
+to = ["u_bridge.write_q", "u_bridge.wdata_q", "u_bridge.addr_q", "u_bridge.lane_q", "u_bridge.lane_req"]
+reason = "the APB half holds address, data and direction stable while its request is high; the core half takes them only on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["mux_hold"]
+reason = "the base revision ignores the multiplexer hold, which the stall revision's ECO reads"
