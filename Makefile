@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci versions
+.PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci signoff versions
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -151,3 +151,17 @@ ci: model lock place check early route_check equiv
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Whole sign-off
+# Rebuilds every stage whose inputs changed, runs the sign-off command whole, then the project's own checks of
+# what it does not measure. Every step runs, and the target fails at the end if any of them failed.
+FINAL_DEF := $(BUILD)/final/$(DESIGN_TOP).def
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
+	FLOW_INPUT=$(BUILD)/route.odb CLOCK_LIMITS= $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1 || status=1; \
+	grep '^clock check' $(BUILD)/clock_check.log; \
+	python3 scripts/check_slvt.py --def $(FINAL_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/floorplan.def \
+	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef || status=1; \
+	exit $$status
