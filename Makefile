@@ -114,7 +114,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # Sign-off groups that need only the sources
-SIGNOFF_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS) -j 4 --out build/signoff/groups
 
