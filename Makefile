@@ -50,7 +50,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci signoff versions
+.PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci signoff versions \
+	scan_check xcheck
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -162,6 +163,36 @@ signoff: final
 	FLOW_INPUT=$(BUILD)/route.odb CLOCK_LIMITS= $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1 || status=1; \
 	grep '^clock check' $(BUILD)/clock_check.log; \
 	python3 scripts/check_slvt.py --def $(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory scan_check || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef || status=1; \
 	exit $$status
+
+# Scan shift through every chain of the final netlist
+# The LVT and SLVT cell models are renamed copies of the RVT ones, made outside the repository.
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+SCAN_BUILD ?= build/scan
+SCAN_CELLS ?= $(or $(TMPDIR),/tmp)/$(DESIGN_TOP)_cell_models
+SCAN_TOP := scan_shift_tb
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+scan_check:
+	@test -f $(SCAN_NETLIST) || { echo "scan shift: no netlist $(SCAN_NETLIST), run make final"; echo "scan shift: FAIL"; exit 1; }
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SCAN_CELLS) --list $(SCAN_BUILD)/cells.f
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --top $(DESIGN_TOP) --header $(SCAN_BUILD)/scan_chains.svh
+	@echo "scan shift: simulating $(SCAN_NETLIST), log in $(SCAN_BUILD)/scan_shift.log"
+	@$(SIMULATE_NETLIST) > $(SCAN_BUILD)/scan_shift.log 2>&1; status=$$?; grep '^scan shift' $(SCAN_BUILD)/scan_shift.log; \
+	grep -q '^scan shift: PASS' $(SCAN_BUILD)/scan_shift.log && test $$status -eq 0 || \
+	  { tail -20 $(SCAN_BUILD)/scan_shift.log | grep -v '^scan shift'; echo "scan shift: FAIL, log in $(SCAN_BUILD)/scan_shift.log"; exit 1; }
+
+# Known outputs after the minimum resets, from an unknown start
+XCHECK_BUILD ?= build/xcheck
+XCHECK_TOP := xcheck_tb
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@echo "xcheck: simulating the RTL, log in $(XCHECK_BUILD)/xcheck.log"
+	@$(SIMULATE_XCHECK) > $(XCHECK_BUILD)/xcheck.log 2>&1; status=$$?; grep '^xcheck' $(XCHECK_BUILD)/xcheck.log; \
+	grep -q '^xcheck: PASS' $(XCHECK_BUILD)/xcheck.log && test $$status -eq 0 || \
+	  { tail -20 $(XCHECK_BUILD)/xcheck.log | grep -v '^xcheck'; echo "xcheck: FAIL, log in $(XCHECK_BUILD)/xcheck.log"; exit 1; }

@@ -424,6 +424,16 @@ uses 5% OCV on cells and nets and 10% on the SRAM macros, whose Liberty is
 typical only. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high.
 
+Scan
+~~~~
+
+Every register but the reset and bridge synchronizer stages is a scan flop
+on one of ``SCAN_CHAINS`` chains: two for each lane, split by location, one
+for the other ``clk`` registers and the last for the ``pclk`` domain. The
+chains are stitched after placement. ASAP7's scan flop has only an inverted
+output and the stitching does not restore the polarity, so a chain of odd
+length returns its input inverted.
+
 Clock gating
 ~~~~~~~~~~~~
 
