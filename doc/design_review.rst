@@ -105,7 +105,8 @@ flow run that covers the finding.
      - medium
      - The upper tree has equal wire lengths with SLVT buffers, and gates sit
        at its taps or the builder runs under a skew bound.
-     - the clock tree run, measured at SS and FF (not yet run)
+     - the clock tree run and ``make clock_check`` at SS and FF (skew 26.4 ps
+       and 21.5 ps, insertion 305.9 ps at SS)
    * - S1
      - An out-of-sync channel that receives all ones loads a zero state,
        which predicts a constant sequence, and enters sync with no errors. A

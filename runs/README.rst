@@ -39,3 +39,13 @@ figure was not read.
      - not run
      - 13,083 (cells), 6,320 (macros)
      - ``place_ratefix.rst``
+   * - signoff_first
+     - ``c91bc10``
+     - whole sign-off
+     - +10.1
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 13,938 (cells), 6,320 (macros)
+     - ``signoff_first.rst``
