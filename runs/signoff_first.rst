@@ -112,6 +112,18 @@ database:
      - 36.8 ps
      -
 
+The tree is the builder's, from the corner pin, buffered with SLVT cells
+under a 30 ps skew bound with the clock wires estimated on M5 and its trunk
+held to M6 and M7. It is not the plan's tree of equal wire lengths. Trial
+trees built by hand before this run did worse: with 4 taps, insertion reached
+367 ps at SS and setup after repair fell to -23.6 ps WNS (-915 ps TNS),
+against -4.8 ps with the builder's tree at the same stage; with 16 taps,
+insertion spread from 247 to 389 ps; and naming the tap nets to the builder
+stopped it with CTS-0900. The SRAM clock pins stay on the tree: hung on the
+nearest free-running leaf after it, the checker macros gave 435 ps of
+insertion and 130 ps of skew at SS, while the builder already clocks them
+within the registers' skew.
+
 Misses
 ------
 
