@@ -49,3 +49,13 @@ figure was not read.
      - 0 router markers
      - 13,938 (cells), 6,320 (macros)
      - ``signoff_first.rst``
+   * - power_grid
+     - ``cd27e9c``
+     - routing, sign-off ir and routing only
+     - +12.6 (flow)
+     - 0
+     - +7.7 (FF, flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``power_grid.rst``
