@@ -59,3 +59,13 @@ figure was not read.
      - 0 router markers
      - not read
      - ``power_grid.rst``
+   * - signoff_second
+     - ``98024ae``
+     - whole sign-off
+     - +17.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 router markers
+     - 13,966 (cells), 6,320 (macros)
+     - ``signoff_second.rst``
