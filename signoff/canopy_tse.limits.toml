@@ -80,5 +80,10 @@ min = 188.8
 
 # Generator latency from calendar slot to output word
 [[goal]]
-figure = "bench_max_gen_latency"
+figure = "bench_gen_latency"
 max = 8
+
+# Outline fixed at RTL freeze: 223.776 x 139.860 um, from 63% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 31297.4
