@@ -67,9 +67,9 @@ set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Resets
-# Bound both resets to two core periods. A reset is asserted from its pin straight into the logic and lasts at least three pclk cycles,
-# and its release comes through the clocked synchronizer stages, so only the assertion takes this path.
-# Hold is not checked, because an assertion may arrive at any edge.
+# The pins are asynchronous and feed only the first stage of each reset synchronizer. Bound them to two core
+# periods, so that every input stays timed. The wire to each first stage needs far less.
+# Hold is not checked, because an edge may arrive at any time.
 set_max_delay 1355.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

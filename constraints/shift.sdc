@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Hold scan_en and test_mode high for the whole shift, which also bypasses the reset synchronizers.
+# Hold scan_en and test_mode high for the whole shift, which also holds every reset synchronizer's output inactive.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -63,8 +63,8 @@ set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Resets
-# Bound both resets to one shift period, because test_mode routes them past the synchronizers straight to the registers.
-# Hold is not checked, because the tester holds each reset still around the shift edges.
+# The pins feed only the synchronizers' first stages, whose outputs test_mode holds inactive. Bound them to one shift
+# period, so that every input stays timed. Hold is not checked, because an edge may arrive at any time.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

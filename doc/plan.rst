@@ -446,12 +446,40 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
-are active low, assert asynchronously and are released through a reset
-synchronizer of two stages in their own domain. Registers take a synchronous
-reset from that synchronizer, and wide datapath registers have no reset. In
-``test_mode`` the synchronizers are bypassed, and their stages are on no scan
-chain. Both halves of the bridge are reset by both resets, each through a
-synchronizer in the domain that it resets.
+are active low and asynchronous to both clocks. Each reset reaches each domain
+that it resets through a synchronizer of two flip-flops in that domain, and the
+raw pin feeds only the first of them. The synchronizer's output is the second
+stage, so both assertion and release reach the logic two clock edges after the
+pin. Registers take a synchronous reset from that output, and wide datapath
+registers have no reset. Both halves of the bridge are reset by both resets,
+each through a synchronizer in the domain that it resets. The synchronizer
+stages are on no scan chain, so ``test_mode`` holds every synchronizer's output
+inactive, and scan shift and capture run without reset.
+
+A registered output is used, rather than stages cleared asynchronously by the
+pin, so that the raw pin reaches no gate, clock-gate enable or register other
+than the first synchronizer stage, and a glitch or a late edge on the pin is
+resolved by the synchronizer before any logic sees it. The cost is two cycles
+of delay on assertion, which the outcomes below include.
+
+Count the rising edges of a domain's clock from the first edge at which the
+first stage samples the pin low as edge 1. The synchronizer output is high from
+edge 2. The registers outside the lanes (the APB slave, both halves of the
+bridge and the global registers) take their reset values at edge 3, and the
+lanes, which register the reset once more on its way into their area, at
+edge 4. Traffic words that a lane samples at edges 1 to 3, and APB
+transfer phases sampled at edges 1 and 2, are taken as in normal operation, and
+the reset then clears what they started. From then until the reset ends, no
+port accepts a transfer: ``gen_valid`` is low, the checker ignores its inputs,
+and the APB outcomes are those below. Release is counted the same way from the
+first edge at which the first stage samples the pin high: the registers outside
+the lanes leave reset at edge 3 and the lanes at edge 4. A pin held low for *N*
+cycles of a clock keeps that domain's synchronizer output high for at least *N*
+cycles.
+
+The minimum lengths below cover the synchronizer, the lanes' extra reset
+register, the valid bits of the deepest pipeline and the bridge's handshake,
+which must see the reset in both domains at once.
 
 .. list-table::
    :header-rows: 1

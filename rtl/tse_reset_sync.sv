@@ -10,13 +10,16 @@ module tse_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Release through two stages; the raw reset also clears both at once.
+  // Pass the pin through two stages
+  // The raw reset feeds only the first stage, so it asserts and releases two clock edges after the pin.
   always_ff @(posedge clk) begin
     stage1 <= rst_n_async;
-    stage2 <= stage1 & rst_n_async;
+    stage2 <= stage1;
   end
 
-  // Assert at once from the pin, and bypass the stages in test mode.
-  assign rst = test_mode ? ~rst_n_async : (~rst_n_async | ~stage2);
+  // Hold the output inactive in test mode
+  // The stages are on no scan chain, so a tester could not control them. Held off, the reset reaches no register
+  // while the chains shift and capture, and the raw pin still reaches nothing but the first stage.
+  assign rst = ~stage2 & ~test_mode;
 
 endmodule
