@@ -156,10 +156,15 @@ versions:
 # Whole sign-off
 # Rebuilds every stage whose inputs changed, runs the sign-off command whole, then the project's own checks of
 # what it does not measure. Every step runs, and the target fails at the end if any of them failed.
+# A plain run compares its main figures with runs/signoff.csv. RECORD=1 renews that file instead, on purpose,
+# and the renewed file is committed with the record of its run.
 FINAL_DEF := $(BUILD)/final/$(DESIGN_TOP).def
+SIGNOFF_JOBS ?= 4
+RECORD ?=
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	FLOW_INPUT=$(BUILD)/route.odb CLOCK_LIMITS= $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1 || status=1; \
 	grep '^clock check' $(BUILD)/clock_check.log; \
 	python3 scripts/check_slvt.py --def $(FINAL_DEF) || status=1; \
