@@ -102,8 +102,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Place the rings
-# Two columns of two stand back to back between the zones, each ring level with its own lane band.
-# The west column faces the checker and the east column the generator zone's channel.
+# The rings stand back to back in two columns between the zones, each level with its own lane band. Even lanes
+# take the west column, facing the checker, and odd lanes the east column, facing the generator zone's channel.
+# With three lanes the west column holds lanes 0 and 2 and the east column lane 1.
 set ring_width 16.72
 set ring_height 42.0
 set ring_x [expr {0.420 * $width}]
@@ -114,7 +115,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Place the generator zone
-# Four lane columns run to the south edge, each with its state and rate macros stacked on its east side, pins facing the column.
+# One column for each lane runs to the south edge, lane 0 at the west, each with its state and rate macros stacked
+# on its east side, pins facing the column.
 set generator_x [expr {$ring_x + 2 * $ring_width}]
 set column [expr {($width - $generator_x) / $lanes}]
 set regfile_width 8.36

@@ -67,3 +67,15 @@ does. The drop map after the change:
 
 Not run on this layout: the other sign-off checks. The whole sign-off stands
 on the previous grid (``signoff_first.rst``) until it is run again.
+
+Basis of the figure
+-------------------
+
+The sign-off command takes each macro's power from its Liberty view and adds
+the locked ``macro_mw`` of 2.5 mW on top. The fake views of both macros give
+about 8 mW each at this clock, so every macro is counted at about 10.5 mW, and
+the macros draw 178 of the 191 mW. The specification asks for 2.5 mW a macro in
+all, so the 1.60% rests on a stricter load than the specification's, and the
+limit was left as locked. The figure is an estimate in any case, because both
+macro views are typical-only fakes, and the standard cells' share comes from
+the workload run's activity at the typical corner.
