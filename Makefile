@@ -51,7 +51,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci signoff versions \
-	scan_check xcheck
+	scan_check xcheck floorplan_picture
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -172,6 +172,7 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -201,3 +202,10 @@ xcheck:
 	@$(SIMULATE_XCHECK) > $(XCHECK_BUILD)/xcheck.log 2>&1; status=$$?; grep '^xcheck' $(XCHECK_BUILD)/xcheck.log; \
 	grep -q '^xcheck: PASS' $(XCHECK_BUILD)/xcheck.log && test $$status -eq 0 || \
 	  { tail -20 $(XCHECK_BUILD)/xcheck.log | grep -v '^xcheck'; echo "xcheck: FAIL, log in $(XCHECK_BUILD)/xcheck.log"; exit 1; }
+
+# Layout picture of the final floorplan
+floorplan_picture:
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan.png
+
+# Hand-off views
+include mk/views.mk
