@@ -80,10 +80,12 @@ puts [format "cts: before repair, setup at ss wns %.1f ps tns %.1f ps, hold at f
   [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
 
 # Repair setup, then hold at both corners
-# Keep 5 ps of setup and 10 ps of hold in hand for the routes to come.
+# Keep 5 ps of setup and of hold in hand for the routes to come, and repair only the ends that miss it. A 10 ps hold
+# margin with the repair's default padding left repaired ends 25 ps clear at the median after routing, and still
+# left misses on the global routes.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 

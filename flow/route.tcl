@@ -23,7 +23,10 @@ puts [format "route: global routes, setup at ss wns %.1f ps tns %.1f ps, hold at
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
   [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 5
+# Hold keeps 5 ps in hand here and on extracted wires, for the block's place in a flat top, and only ends below it are
+# repaired. By default the repair also pads ends that meet the margin narrowly, which put some 2,000 delay cells on
+# checker and generator paths that extraction then showed 15 ps clear of the limit without them.
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -67,7 +70,8 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # Repair on extracted wires
 # The last few ps that the global routes did not foresee are repaired here, with the pin columns still blocked.
-repair_routed_timing -setup_margin 2 -hold_margin 3 -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+repair_routed_timing -setup_margin 2 -hold_margin 5 -hold_args -hold_missed_only \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 foreach blockage $pin_blockages {
   odb::dbObstruction_destroy $blockage
 }

@@ -76,6 +76,40 @@ proc loop_order {flops step} {
   concat [lreverse [snake [lrange $by_height 0 [expr {$half - 1}]] $step]] [snake [lrange $by_height $half end] $step]
 }
 
+# Order each chain by clock gate, then by location
+# A hop between the registers of two clock gates meets a capture clock some 15 ps later than its launch, and each
+# such hop needed hold cells. Each gate's registers are therefore snaked as one group, and the groups follow the
+# loop order of their centres, so that a chain changes gate only between groups.
+proc distance {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+proc gate_order {flops step} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach centre [loop_order $centres $step] {
+    set group [snake [dict get $groups [lindex $centre 0]] $step]
+    if {[llength $order] && [distance [lindex $order end] [lindex $group end]] < [distance [lindex $order end] [lindex $group 0]]} {
+      set group [lreverse $group]
+    }
+    lappend order {*}$group
+  }
+  return $order
+}
+
 # Net of an output pin, made if missing
 proc output_net {iterm} {
   set net [$iterm getNet]
@@ -102,7 +136,7 @@ proc port_net {name} {
 # Stitch
 set index 0
 foreach chain $chains {
-  set flops [loop_order $chain [expr {10 * $dbu}]]
+  set flops [gate_order $chain [expr {10 * $dbu}]]
   set previous [port_net "scan_in\[$index\]"]
   foreach flop $flops {
     set inst [lindex $flop 0]
@@ -127,6 +161,7 @@ foreach chain $chains {
     odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
     odb::dbNet_destroy $tie_net
   }
-  puts "scan chain $index: [llength $flops] flops"
+  set gates [llength [lsort -unique [lmap flop $flops {[[lindex $flop 0] findITerm CLK] getNet}]]]
+  puts "scan chain $index: [llength $flops] flops under $gates clock nets"
   incr index
 }
