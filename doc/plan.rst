@@ -430,7 +430,9 @@ Scan
 Every register but the reset and bridge synchronizer stages is a scan flop
 on one of ``SCAN_CHAINS`` chains: two for each lane, split by location, one
 for the other ``clk`` registers and the last for the ``pclk`` domain. The
-chains are stitched after placement. ASAP7's scan flop has only an inverted
+chains are stitched after placement, one clock gate's registers after another
+and by location within each gate's group, because a hop between two gates'
+registers meets a capture clock about 15 ps later than its launch. ASAP7's scan flop has only an inverted
 output and the stitching does not restore the polarity, so a chain of odd
 length returns its input inverted.
 

@@ -13,7 +13,8 @@ unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Buffer the inputs that reach logic
 # Every input that switches needs a buffer at its pin, and synthesis left a few (resets, APB select, frame starts)
-# straight on gates. Each gets one here, and the repairs keep the port buffers.
+# straight on gates or on the reset synchronizers' first stages. Each gets one here, and the repairs keep the port
+# buffers. Inputs into scan flops get their hold cells at the pin instead.
 set_opt_config -keep_port_buffers 1
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
@@ -21,7 +22,7 @@ foreach port [get_ports -filter "direction == input"] {
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || $name in {clk pclk}} continue
   set logic 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB|SDFH|DFF|fake)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|SDFH|fake)} [[[$iterm getInst] getMaster] getName]]} {
       set logic 1
     }
   }

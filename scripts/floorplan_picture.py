@@ -15,7 +15,7 @@ UNITS = [
     ("checker", "checker", 0x4477aa),
     ("generator", "generator", 0x228833),
     ("ring", "event ring", 0xaa3377),
-    ("control", "calendars and APB", 0xddaa33),
+    ("control", "calendars, lane registers and APB", 0xddaa33),
     ("clock", "clock tree buffers", 0xee3333),
     ("repair", "hold and repair buffers", 0x9a9a9a),
 ]
