@@ -53,7 +53,9 @@ visits every slot 12 times.
 
 The calendar has 80 entries of ``{valid, channel[6:0]}`` in two banks of
 flip-flops. A reset clears the valid bits and leaves the channel fields, so
-read back only entries that you have written. The active bank drives traffic and the shadow bank is written by
+read back only entries that you have written. A reset also makes the first
+bank active again, so after an odd number of swaps the channel fields that you
+wrote show in the shadow bank. The active bank drives traffic and the shadow bank is written by
 software. A word whose active entry is not valid is an idle word: it keeps its
 place in the frame, and the output shows ``gen_valid`` low. A channel number
 addresses its context directly, so any of the 128 numbers can be used.
