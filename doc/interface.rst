@@ -58,12 +58,12 @@ Lane *L* uses slice *L* of every per-lane bus, for example
      - LANES
      - out
      - ``clk``
-     - the word belongs to a channel
+     - the word belongs to a channel; low in a held cycle
    * - ``gen_frame_start``
      - LANES
      - out
      - ``clk``
-     - the word is word 0 of a frame, valid or not
+     - the word is word 0 of a frame, valid or not; low in a held cycle
    * - ``gen_cm``
      - 16 x LANES
      - out
@@ -73,7 +73,9 @@ Lane *L* uses slice *L* of every per-lane bus, for example
      - LANES
      - in
      - ``clk``
-     - multiplexer stall; not read by this revision
+     - multiplexer stall, one bit for each lane; ignored by the base
+       revision, and in the stall revision a high sample holds the lane's
+       generator at the next edge (see `Stall revision`_)
    * - ``chk_data``
      - 128 x LANES
      - in
@@ -452,3 +454,51 @@ Requests that meet
        request and a word in the same cycle is free
    * - checker resync, and a word of that channel in flight
      - the order is free; the words after the write see the cleared flag
+
+Stall revision
+--------------
+
+The stall revision has the same ports, addresses and fields as the base. The
+``ID`` register is the same in both, so software cannot tell them apart from
+the registers. What changes is listed below, and the timing of a hold is given
+in :doc:`plan` (section Stall revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - Stall revision
+   * - ``mux_hold[L]``
+     - sampled at every ``clk`` edge into the lane's hold register, which the
+       core reset clears; a high sample at edge *t* holds edge *t* + 1
+   * - ``gen_*`` of lane *L*
+     - after a held edge, a held cycle: ``gen_valid`` and
+       ``gen_frame_start`` low, ``gen_data``, ``gen_channel`` and ``gen_cm``
+       not defined; every later word comes one edge later and is otherwise
+       unchanged
+   * - ``STATUS.swap_pending``, ``STATUS.gen_stage_busy``
+     - change at frame starts, which a hold can delay
+   * - ``STATUS.pulse_overrun``
+     - also set by a pulse that comes while one is pending and the frame
+       start is delayed by a hold
+   * - ``GEN_FRAME_NO``
+     - counts frame starts, which a hold can delay
+   * - ``GEN_STAGE_CH`` valid bit
+     - clears at the first edge that is not held after the start of the
+       second frame after the swap
+   * - ``GEN_RATE`` write
+     - written at an edge that is not held, so the access waits while the
+       lane is held
+   * - ``GEN_RATE``, ``GEN_STATE`` read
+     - served at an edge that is not held; held cycles count towards the
+       1024-cycle limit, so a long hold can end the read with PSLVERR
+   * - ``RESTART`` with the ``gen`` bit
+     - taken by the channel's first word of a frame until that word leaves
+       G0, which a hold can delay; the lane's next register access can wait
+       while the lane is held
+
+The checker's ports and registers, the calendars and the global registers
+behave as in the base. Writes of ``CTRL``, ``SEED``, ``SWAP``, the staging
+registers and ``RESTART`` are accepted in a held cycle as in the base, and the
+generator acts on them at the next edge that is not held, so none of them is
+lost.

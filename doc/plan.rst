@@ -288,6 +288,201 @@ same channel from the in-flight result registers, never from the memory, until
 it has been written; the memory never sees a read and a write of one address in
 the same cycle.
 
+Stall revision
+--------------
+
+The block is built in two revisions. The base revision ignores ``mux_hold``,
+and everything above describes it. The stall revision reads
+``mux_hold[L]``, with which the multiplexer stops the generator of lane *L*
+for single cycles. A held cycle costs the lane one output cycle and nothing
+else: no word, byte, Cm or sequence bit is lost, changed or sent twice. The
+checker and the other lanes are not affected. With ``mux_hold`` low the stall
+revision behaves exactly as the base, cycle for cycle. The rest of this
+section applies to the stall revision only.
+
+Held edges
+~~~~~~~~~~
+
+Each lane samples its ``mux_hold`` bit at every edge of ``clk`` into its hold
+register at the south edge. The core reset clears the register, so
+``mux_hold`` has no effect while the generator is in reset.
+
+* ``mux_hold[L]`` sampled high at edge *t* makes edge *t* + 1 a *held edge*
+  of lane *L*.
+* At a held edge every generator register of the lane in G0 to G5, and in
+  the memory read stage between G1 and G2, keeps its value. The output
+  registers (G6) load a held cycle, which the ports show from edge *t* + 1
+  to edge *t* + 2.
+* At the next edge that is not held, the pipeline goes on from where it
+  stopped. The word that would have reached the ports at edge *t* + 1 reaches
+  them at that edge instead, and every later word comes one edge later.
+
+So ``mux_hold`` sampled high at *n* consecutive edges *t* to *t* + *n* - 1
+holds edges *t* + 1 to *t* + *n* and puts *n* held cycles into the lane's
+output. The multiplexer sees the first of them two edges after it drives
+``mux_hold`` high.
+
+.. list-table:: One hold, sampled at edge *t*
+   :header-rows: 1
+
+   * - Edge
+     - ``mux_hold[L]`` sampled
+     - Edge held
+     - Ports after the edge
+   * - *t*
+     - 1
+     - no
+     - word A
+   * - *t* + 1
+     - 0
+     - yes
+     - held cycle, ``gen_valid`` and ``gen_frame_start`` low
+   * - *t* + 2
+     - 0
+     - no
+     - word B, which the base sends after edge *t* + 1
+   * - *t* + 3
+     - 0
+     - no
+     - word C
+
+The ports in a held cycle show ``gen_valid`` and ``gen_frame_start`` low.
+``gen_data``, ``gen_channel`` and ``gen_cm`` are not defined in a held cycle,
+because the multiplexer ignores them while ``gen_valid`` is low, so a testbench
+must not compare them there. They are 0 in an idle word and through reset, as
+in the base. A held cycle is not a word of the frame and takes no calendar
+slot, unlike an idle word. The held word keeps its own ``gen_frame_start``,
+``gen_cm`` and data, and shows them at the edge that sends it.
+
+What a held edge freezes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a held edge none of the lane's traffic moves. This covers:
+
+* the frame control in G0, with the pending frame start, the word and slot
+  counters, the calendar bank select, ``GEN_FRAME_NO`` and the swap and
+  staging sequence;
+* every word in flight, with its flags, rate terms, bypass selects and the
+  contexts in the bypass registers;
+* the loop in G3, that is the PRBS state, ``acc``, ``d``, ``d_next`` and the
+  Cn accumulator;
+* the contents of the generator's rate and state memories. No traffic read
+  takes place, and software reads and writes of ``GEN_RATE`` and
+  ``GEN_STATE`` wait for an edge that is not held. A write-back or a commit of
+  a staged rate that falls on a held edge writes its entry then and again, with
+  the same value, at the next edge that is not held, so the contents are those
+  of the base at every edge that is not held.
+
+The following still act at every edge, held or not: the frame-pulse pending
+flag and its overrun, a ``SWAP`` request, the restart flags set by
+``RESTART`` or the core reset, the shadow calendar writes, and every register
+write that the base accepts at once (``CTRL``, ``SEED``, the staging
+registers). The generator reads ``CTRL``, ``SEED`` and the staging registers
+only at edges that are not held.
+
+A reference model can therefore clock the base generator with the edges that
+are not held, and keep the items of the last paragraph on every edge. The
+output then equals the base's output with a held cycle put in after each held
+edge.
+
+One case of ``RESTART`` is handled apart. At a held edge a first word may
+wait in G0 to take its own restart, and the restart flags must not clear its
+flag before it leaves. The flags therefore take a request at a held edge only
+when it is for the waiting word's channel, which is then set again at once. A
+request for another channel is kept by the register file until the next edge
+that is not held, and sets its flag there. The effect is that of a flag set at
+the held edge, because the waiting word is not of that channel. While the
+request is kept, the lane's next register access waits before its execution,
+so that it cannot change the requested channel.
+
+Note that a request for the waiting word's own channel at a held edge clears
+the channel's cold flag if that word is about to take the channel's first
+restart after reset. The restart then starts from the state memory rather
+than from a cold start. Software should not write ``RESTART`` for a channel
+before that channel's first frame after reset has started.
+
+Latency and frames
+~~~~~~~~~~~~~~~~~~
+
+Words are issued only at edges that are not held. Every issued word reaches
+the output registers at the seventh edge after the one that issued it, not
+counting held edges. Held edges do not count towards the generator latency,
+which remains 7 cycles against the limit of 8. In edges of ``clk``, a word
+that meets *h* held edges takes 7 + *h*.
+
+The words of a frame are issued on consecutive edges that are not held, so a
+frame of ``FRAME_WORDS`` words spans ``FRAME_WORDS`` + *h* edges, where *h* is
+the number of held edges between its first and last word.
+
+A frame pulse is never lost to a hold and never starts two frames:
+
+* ``frame_pulse`` sampled high at edge *k* sets the lane's pending flag at
+  edge *k* + 1, whether or not that edge is held.
+* A frame starts only at an edge that is not held. An idle lane issues slot 0
+  at the first edge from *k* + 2 on that is not held, and a lane that is
+  sending a frame starts the next one at the first edge that is not held
+  after the edge that issued its last word.
+* The pending flag stays set until its frame starts. A pulse that comes while
+  the flag is set is dropped and sets ``STATUS.pulse_overrun``, as in the
+  base. A held edge starts no frame, so a pulse sampled at edge *k* is also
+  dropped when the flag is set and edge *k* + 1 is held.
+
+Swap, resize and restart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A calendar swap is accepted and applied at frame starts, and so at edges that
+are not held. ``STATUS.swap_pending`` stays high from the ``SWAP`` write until
+the delayed frame start that applies it. A live resize follows the frames in
+the same way: ``STATUS.gen_stage_busy`` changes at frame starts, the staged
+rate is written into the rate memory at the second edge that is not held
+after the start of frame *f* + 1, and the staging valid bit clears at the
+first edge that is not held after the start of frame *f* + 2.
+
+A channel's first word of a frame takes its restart flag at the edge that
+moves it from G0 to G1, which is the first edge that is not held after its
+issue. A ``RESTART`` that sets the flag while that word waits in G0 is taken
+at that frame. Words of a channel in one frame take the same ``d`` and Cm with
+or without holds, and the Cn accumulator steps once in each channel frame.
+
+Software access
+~~~~~~~~~~~~~~~
+
+A write of a ``GEN_RATE`` high half is written at an edge that is not held, so
+its APB access waits while the lane is held. A register access that follows a
+``RESTART`` can also wait while the lane is held (see `What a held edge
+freezes`_). A deferred read of ``GEN_RATE``
+or ``GEN_STATE`` is served only at an edge that is not held. The 1024-cycle
+limit of a deferred read counts held cycles, so a read that meets a long hold
+can end with PSLVERR and return 0. The checker's registers and memories, the
+calendars and every other register answer as in the base.
+
+When the generator's output is looped back through the multiplexer, its
+held cycles reach the checker as cycles with ``chk_valid`` low. They count in
+the word position of the checker's events, which counts cycles from the
+received frame start.
+
+Holds beyond the spare cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cycles of a frame period (see `Frame pulse`_) take the held edges.
+A frame starts at the edge at which the base starts it when that edge is not
+held and the previous frame has issued its last word before it. This is so as
+long as the held edges between a frame's first and last word are no more than
+the spare cycles of its period. Held edges while the lane waits for a pulse
+only put held cycles into the output.
+
+When the holds of a frame outnumber its spare cycles, the frame's last word
+is issued late, and the next frame starts at the first edge that is not held
+after it. Its pulse stays pending until then. Later frames make up the delay
+at the rate of their own spare cycles. If a pulse comes while the previous one
+is still pending, it is dropped and sets ``STATUS.pulse_overrun``, and the lane
+sends one frame fewer than the pulses asked for.
+
+For example, with ``FRAME_WORDS`` = 960 and a pulse every 961 cycles, a frame
+with two held edges issues its last word at the edge at which the next frame
+should start. The next frame then starts one edge late, and the frame after it
+is back on its pulse if no word of the late frame meets a hold.
+
 Checker
 -------
 
