@@ -40,6 +40,26 @@ budget_wall_s: 1800
 report_json: report.json
 endef
 export EQUIV_JOB
+
+# Equivalence of two gate netlists, golden first, in the folder given
+PROVE_IN = cd $(1) && $(EQCHECK) --config job.yaml
+define EQUIV_NETLISTS_JOB
+input_paths:
+  - ['in/golden.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LAYOUT_LIBS),'$(abspath $(lib))')))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: 1800
+report_json: report.json
+endef
+export EQUIV_NETLISTS_JOB
 empty :=
 space := $(empty) $(empty)
 comma := ,
