@@ -51,7 +51,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place cts route final clock_check check early lock model route_check equiv sim ci signoff versions \
-	scan_check xcheck floorplan_picture
+	scan_check xcheck floorplan_picture eco_signoff
 
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 SYNTH_COMMAND = SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v SYNTH_STAGES=$(BUILD)/synth/stages $(SYNTHESIZE)
@@ -173,6 +173,18 @@ signoff: final
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	exit $$status
+
+# Sign-off of the stall revision
+# The ECO runs on the base's routed database, then the sign-off command, the proof and the own checks judge it.
+ECO_SIGNOFF_CONFIG := signoff/canopy_tse_eco.toml
+eco_signoff: eco
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory eco_equiv || status=1; \
+	$(MAKE) --no-print-directory eco_check || status=1; \
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -206,6 +218,9 @@ xcheck:
 # Layout picture of the final floorplan
 floorplan_picture:
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan.png
+
+# Stall revision ECO
+include mk/eco.mk
 
 # Hand-off views
 include mk/views.mk
