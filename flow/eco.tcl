@@ -352,6 +352,36 @@ foreach inst $new_flops {
   puts "eco: $name stitched after [$neighbour getName], ahead of [[$successor getInst] getName]"
 }
 
+# Buffer the inputs that the patch makes read
+# An input that reaches logic needs a buffer at its pin, as the base's tree stage gives every such input. The
+# multiplexer hold is unread in the base and reaches the new hold registers through gates here.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![dict exists $touched [$net getName]]} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|SDFH|fake)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[$buffer getPlacementStatus] eq "NONE"} {
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  dict set new_insts [$buffer getName] $buffer
+  dict set touched [[$bterm getNet] getName] 1
+  dict set touched [[[$buffer findITerm Y] getNet] getName] 1
+  puts "eco: buffer [$buffer getName] on input [$bterm getName]"
+}
+
 # Lock the unchanged cells around legalization
 proc legalize {} {
   global block base_cells
