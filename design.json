@@ -55,13 +55,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/err_carry.hex"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=apb",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=apb,err_carry +regfile_preload=u_counters:tb/err_carry.hex",
       "+case=cm_error",
       "+case=dead_channel",
       "+case=every_channel",

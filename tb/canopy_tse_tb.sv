@@ -125,6 +125,23 @@ module canopy_tse_tb;
   int clk_edges = 0;
   int pclk_edges = 0;
 
+  // Reset pins at the latest edges of each clock, bit 0 at the last edge. Counting the first edge
+  // that samples a pin low as edge 1, the registers outside the lanes take their reset at edge 3 and
+  // the lanes at edge 4, and they leave it at the same edges counted from the first high sample. So
+  // after the last edge the lanes hold their reset values when bit 3 is set, the registers outside
+  // them when bit 2 is set, and a lane ignores its inputs at the next edge when bit 2 is set.
+  bit [7:0] core_low = '0;
+  bit [7:0] core_low_pclk = '0;
+  bit [7:0] apb_low = '0;
+  bit apb_known = 1'b0;
+  int presetn_falls = 0;
+
+  // times of the last and the next rising edge of each clock
+  realtime clk_rose = -1.0;
+  realtime clk_due = -1.0;
+  realtime pclk_rose = -1.0;
+  realtime pclk_due = -1.0;
+
   initial begin
     int period_tenths;
     real high;
@@ -136,10 +153,13 @@ module canopy_tse_tb;
     low = (period_tenths - period_tenths / 2) / 10000.0;
     forever begin
       #(low - 0.02);
+      clk_due = $realtime + 0.02;
       ->clk_sample;
       #(0.02);
       clk = 1'b1;
       clk_edges = clk_edges + 1;
+      clk_rose = $realtime;
+      core_low = {core_low[6:0], rst_n !== 1'b1};
       #(high);
       clk = 1'b0;
     end
@@ -150,10 +170,16 @@ module canopy_tse_tb;
     #(0.05 + ($urandom % 3900) * 0.001);
     forever begin
       #(pclk_period / 2.0 - 0.1);
+      pclk_due = $realtime + 0.1;
       ->pclk_sample;
       #(0.1);
       pclk = 1'b1;
       pclk_edges = pclk_edges + 1;
+      pclk_rose = $realtime;
+      core_low_pclk = {core_low_pclk[6:0], rst_n !== 1'b1};
+      apb_low = {apb_low[6:0], presetn !== 1'b1};
+      if (apb_low[1:0] == 2'b01)
+        presetn_falls++;
       #(pclk_period / 2.0);
       pclk = 1'b0;
     end
@@ -254,6 +280,7 @@ module canopy_tse_tb;
   bit m_clipped[LANES][CHANNELS];
   int m_min_bytes[LANES][CHANNELS];
   int m_total_words[LANES][CHANNELS];
+  int m_last_word[LANES][CHANNELS];
 
   // expected output word of the current edge
   bit x_valid[LANES];
@@ -492,6 +519,7 @@ module canopy_tse_tb;
     m_words[lane][c] = m_words[lane][c] + 1;
     m_bytes[lane][c] = m_bytes[lane][c] + bytes;
     m_total_words[lane][c] = m_total_words[lane][c] + 1;
+    m_last_word[lane][c] = model_edge;
     if (bytes < m_min_bytes[lane][c])
       m_min_bytes[lane][c] = bytes;
   endtask
@@ -630,13 +658,6 @@ module canopy_tse_tb;
       return;
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (edge_no > 16 && !rst_history[edge_no % HISTORY] && !rst_history[(edge_no - 4) % HISTORY]) begin
-        if (s_valid[lane] !== 1'b0 || s_start[lane] !== 1'b0)
-          fail($sformatf("lane %0d: gen_valid or gen_frame_start high during rst_n", lane));
-        if (!rst_history[(edge_no - 16) % HISTORY] && (s_data[lane] !== '0 || s_channel[lane] !== '0 || s_cm[lane] !== '0))
-          fail($sformatf("lane %0d: generator outputs not zero during rst_n", lane));
-        continue;
-      end
       if (reset_near)
         continue;
       if (s_start[lane] !== x_start[lane] || s_valid[lane] !== x_valid[lane] || s_channel[lane] !== x_channel[lane]) begin
@@ -684,7 +705,7 @@ module canopy_tse_tb;
     edge_no = clk_edges + 1;
     t = edge_no - traffic_base;
     loop_live = traffic_on && (!case_mode || t >= 0);
-    rst_history[edge_no % HISTORY] = rst_n;
+    rst_history[edge_no % HISTORY] = !core_low[2];
 
     // sample the generator outputs of this edge
     for (int lane = 0; lane < LANES; lane++) begin
@@ -694,6 +715,13 @@ module canopy_tse_tb;
       s_start[lane] = gen_frame_start[lane];
       s_cm[lane] = gen_cm[16*lane +: 16];
     end
+
+    // nothing leaves the generator while the lanes are held in reset
+    if (core_low[3])
+      for (int lane = 0; lane < LANES; lane++)
+        if (s_valid[lane] !== 1'b0 || s_start[lane] !== 1'b0 || s_data[lane] !== '0 || s_channel[lane] !== '0 || s_cm[lane] !== '0)
+          fail($sformatf("lane %0d: generator sends valid %b frame_start %b channel %h cm %h during rst_n",
+                         lane, s_valid[lane], s_start[lane], s_channel[lane], s_cm[lane]));
 
     if (case_checking && traffic_on && t >= 0 && t < case_cycles)
       check_case_edge(t);
@@ -733,7 +761,17 @@ module canopy_tse_tb;
       line_pos[lane][slot] = x_pos[lane];
     end
 
-    if (random_inputs) begin
+    // Fill the checker inputs with frame starts and valid words of random content at the edges that
+    // the lanes take in reset. No counter or event may show them.
+    if (core_low[2]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        chk_data[128*lane +: 128] = {$urandom, $urandom, $urandom, $urandom};
+      chk_channel = {$urandom};
+      chk_valid = '1;
+      chk_frame_start = '1;
+      chk_cm = {$urandom, $urandom};
+    end
+    else if (random_inputs) begin
       chk_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       chk_channel = {$urandom};
@@ -803,29 +841,33 @@ module canopy_tse_tb;
   // apb master
 
   int apb_transfers = 0;
-  realtime apb_done_time = 0;
-  bit presetn_seen_low = 1'b1;
-  bit apb_monitor_on = 1'b0;
+  int apb_setup_edge = 0;
 
-  // apb_rdata is zero outside the last cycle of a read that ends OKAY
+  // APB outputs low during presetn, and apb_rdata zero outside the last cycle of a read that ends OKAY
   always @(pclk_sample) begin : apb_monitor
-    if (apb_monitor_on) begin
-      if (presetn && !presetn_seen_low) begin
-        if (apb_rdata !== '0 && !(apb_sel && apb_enable && apb_ready === 1'b1 && !apb_write && apb_slverr === 1'b0))
-          fail($sformatf("apb_rdata is %h outside the last cycle of a read", apb_rdata));
-      end
-      else if (!presetn && presetn_seen_low) begin
-        if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== '0)
-          fail("APB outputs not low during presetn");
-      end
+    if (apb_low[2]) begin
+      apb_known = 1'b1;
+      if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== '0)
+        fail($sformatf("APB outputs not low during presetn: ready %b slverr %b rdata %h", apb_ready, apb_slverr, apb_rdata));
     end
-    presetn_seen_low = !presetn;
+    else if (apb_known) begin
+      if (apb_rdata !== '0 && !(apb_sel && apb_enable && apb_ready === 1'b1 && !apb_write && apb_slverr === 1'b0))
+        fail($sformatf("apb_rdata is %h outside the last cycle of a read", apb_rdata));
+    end
   end
 
-  // one transfer; completed is 0 when presetn abandons it
+  // an access that the pclk domain cannot answer alone
+  function automatic bit needs_core(input logic [15:0] addr);
+    return addr[1:0] == 2'd0 && int'(addr[15:14]) < LANES && addr[13:8] != 6'h3F;
+  endfunction
+
+  // One transfer; completed is 0 when presetn abandons it. A transfer that is under way when
+  // presetn falls goes on until the slave takes the reset, since its phases at the first two edges
+  // are taken as in normal operation.
   task automatic apb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit completed);
     int waits;
+    int falls;
     rdata = '0;
     slverr = 1'b0;
     completed = 1'b0;
@@ -837,20 +879,24 @@ module canopy_tse_tb;
     apb_write = write;
     apb_addr = addr;
     apb_wdata = write ? wdata : $urandom;
+    apb_setup_edge = pclk_edges + 1;
+    falls = presetn_falls;
     @(negedge pclk);
-    apb_enable = presetn;
+    apb_enable = 1'b1;
     waits = 0;
-    while (presetn) begin
+    forever begin
       @(pclk_sample);
-      if (!presetn)
+      if (apb_low[2] && presetn_falls != falls)
         break;
       if (apb_ready === 1'b1) begin
         completed = 1'b1;
-        apb_done_time = $realtime;
         rdata = apb_rdata;
         slverr = apb_slverr;
         if (apb_slverr !== 1'b0 && apb_slverr !== 1'b1)
           fail($sformatf("apb_slverr unknown at %h", addr));
+        // the answer was registered while rst_n held the pclk side of the bridge in reset
+        if (needs_core(addr) && core_low_pclk[2] && apb_slverr !== 1'b1)
+          fail($sformatf("%s at %h ended OKAY while rst_n held the core", write ? "write" : "read", addr));
         break;
       end
       waits = waits + 1;
@@ -860,7 +906,7 @@ module canopy_tse_tb;
       end
     end
     apb_transfers = apb_transfers + 1;
-    if (!presetn) begin
+    if (!completed) begin
       apb_sel = 1'b0;
       apb_enable = 1'b0;
       return;
@@ -929,19 +975,48 @@ module canopy_tse_tb;
 
   // resets
 
-  // hold a reset low until it has covered the given edges of both clocks
-  task automatic pulse_reset(input bit core, input bit apb, input int clk_cycles, input int pclk_cycles);
+  // pclk edges before rst_n last rose
+  int rise_pclk_edges = 0;
+
+  // Change the reset pins away from any clock edge. A change in the same time step as an edge
+  // would race the first synchronizer stage against the bench's own count of edges.
+  task automatic drive_resets(input logic core_pin, input logic apb_pin);
+    while ($realtime - clk_rose < 0.002 || $realtime - pclk_rose < 0.002
+           || (clk_due >= $realtime && clk_due - $realtime < 0.002)
+           || (pclk_due >= $realtime && pclk_due - $realtime < 0.002))
+      #(0.005);
+    if (core_pin === 1'b1 && rst_n !== 1'b1)
+      rise_pclk_edges = pclk_edges;
+    rst_n = core_pin;
+    presetn = apb_pin;
+  endtask
+
+  // hold a reset low until it has covered the given edges of both clocks, and then for up to
+  // extra_ns more
+  task automatic pulse_reset(input bit core, input bit apb, input int clk_cycles, input int pclk_cycles,
+                             input int extra_ns = 0);
     int clk_start;
     int pclk_start;
+    drive_resets(core ? 1'b0 : rst_n, apb ? 1'b0 : presetn);
     clk_start = clk_edges;
     pclk_start = pclk_edges;
-    if (core) rst_n = 1'b0;
-    if (apb) presetn = 1'b0;
     while (clk_edges - clk_start < clk_cycles || pclk_edges - pclk_start < pclk_cycles)
       #(0.05);
     #(0.01 + ($urandom % 100) * 0.001);
-    if (core) rst_n = 1'b1;
-    if (apb) presetn = 1'b1;
+    if (extra_ns > 0)
+      #(($urandom % (extra_ns * 1000)) * 0.001);
+    drive_resets(core ? 1'b1 : rst_n, apb ? 1'b1 : presetn);
+  endtask
+
+  // pclk edge of a setup phase, counted from the first edge that samples rst_n high as edge 1
+  function automatic int core_release_edge(input int edge_no);
+    return edge_no - rise_pclk_edges;
+  endfunction
+
+  // Wait until a transfer started now has its setup phase at the third pclk edge after rst_n rose,
+  // where the pclk side has left the core reset.
+  task automatic wait_core_released();
+    wait (pclk_edges >= rise_pclk_edges + 2);
   endtask
 
   task automatic wait_core_ready();
@@ -1081,8 +1156,8 @@ module canopy_tse_tb;
         int c;
         c = plan_channel[lane][k];
         reg_read64(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), entry);
-        if (entry !== 64'(expect_err_bits[lane][c]))
-          fail($sformatf("lane %0d channel %0d: ERR_BITS %0d, expected %0d", lane, c, entry, expect_err_bits[lane][c]));
+        if (entry !== err_base[lane][c] + 64'(expect_err_bits[lane][c]))
+          fail($sformatf("lane %0d channel %0d: ERR_BITS %h, expected %h", lane, c, entry, err_base[lane][c] + 64'(expect_err_bits[lane][c])));
         if (m_min_bytes[lane][c] >= 4 && m_total_words[lane][c] >= 12)
           sync_word[c / 32][c % 32] = 1'b1;
       end
@@ -1132,24 +1207,64 @@ module canopy_tse_tb;
 
   // runs
 
+  // Power-up resets, each at its minimum length. Together, both are low from time 0. Split, the
+  // design runs from its random start until presetn alone and then rst_n alone reset it.
+  string power_up = "";
+
   task automatic initial_reset();
     logic [31:0] data;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    wait_clk(64);
-    wait_pclk(4);
-    #(($urandom % 1000) * 0.001);
-    presetn = 1'b1;
-    #(($urandom % 2000) * 0.001);
-    rst_n = 1'b1;
-    wait_pclk(3);
-    apb_monitor_on = 1'b1;
+    logic [31:0] scratch;
+    if (!$value$plusargs("power_up=%s", power_up))
+      power_up = (test_name == "resets") ? "split" : "together";
+    if (power_up == "split") begin
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      scoreboard_on = 1'b0;
+      wait_pclk(2 + $urandom % 6);
+      #(($urandom % 4000) * 0.001);
+      $display("power-up: presetn alone at its minimum length");
+      pulse_reset(1'b0, 1'b1, 3, 3);
+      reg_check(REG_SCRATCH, 32'd0);
+      scratch = $urandom;
+      reg_write(REG_SCRATCH, scratch);
+      #(($urandom % 4000) * 0.001);
+      $display("power-up: rst_n alone at its minimum length");
+      pulse_reset(1'b1, 1'b0, 32, 3);
+      scoreboard_on = 1'b1;
+      wait_core_released();
+      reg_check(lane_reg(0, REG_CTRL), 32'd0);
+      reg_check(REG_SCRATCH, scratch);
+    end
+    else begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          wait (clk_edges >= 32 && pclk_edges >= 3);
+          #(0.01 + ($urandom % 100) * 0.001);
+          drive_resets(1'b1, presetn);
+        end
+        begin
+          wait (clk_edges >= 3 && pclk_edges >= 3);
+          #(0.01 + ($urandom % 100) * 0.001);
+          drive_resets(rst_n, 1'b1);
+        end
+      join
+      reg_check(REG_SCRATCH, 32'd0);
+      wait_core_released();
+    end
     reg_read(REG_CONFIG, data);
     if (data[3:0] != LANES || data[15:8] != SCAN_CHAINS) begin
       fail($sformatf("the bench is built for %0d lanes and %0d scan chains, CONFIG reads %h", LANES, SCAN_CHAINS, data));
       finish_run();
     end
-    wait_core_ready();
+    reg_check(REG_CORE_STATUS, 32'd0, 32'h1);
+
+    // the checker inputs of the reset left no trace
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_CHK_FRAME_NO), 32'd0, 32'hFFFF);
+      reg_check(lane_reg(lane, REG_RING_PTR), 32'd0, 32'hFFFF_01FF);
+    end
     wait_clk(140);
   endtask
 
@@ -1338,8 +1453,21 @@ module canopy_tse_tb;
     random_done = 1;
   endtask
 
+  // a short workload with one errored word a lane, from a core that has just left reset
+  task automatic short_workload();
+    clear_checker_expectations();
+    start_traffic(1'b0);
+    enable_checkers();
+    wait (clk_edges > traffic_base + 8 * frame_words);
+    inject_round(3);
+    stop_traffic();
+    check_checkers();
+    traffic_on = 1'b0;
+  endtask
+
   // one reset at its minimum length from a random state
   task automatic minimum_reset(input bit core, input bit apb);
+    logic [31:0] value;
     random_stop = 1'b0;
     scoreboard_on = 1'b0;
     traffic_on = 1'b0;
@@ -1364,20 +1492,29 @@ module canopy_tse_tb;
     for (int i = 0; i < HISTORY; i++)
       pulse_history[i] = 1'b0;
 
-    // served again
-    reg_check(REG_ID, ID_VALUE);
+    // served again, the core from its third pclk cycle
     if (apb)
       reg_check(REG_SCRATCH, 32'd0);
+    if (core)
+      wait_core_released();
+    value = {1'b0, 31'($urandom)};
+    reg_write(lane_reg(1, REG_SEED), value);
+    reg_check(lane_reg(1, REG_SEED), value);
+    reg_check(REG_ID, ID_VALUE);
+    reg_write(lane_reg(1, REG_RING_CTRL), 32'h1);
+    reg_check(lane_reg(1, REG_RING_CTRL), 32'h1, 32'h1);
+    reg_write(lane_reg(1, REG_RING_CTRL), 32'h0);
+    reg_write(lane_reg(1, REG_SEED), 32'd0);
+
+    // fully working after a core reset
     if (core) begin
-      wait_core_ready();
+      reg_check(REG_CORE_STATUS, 32'd0, 32'h1);
       wait_clk(140);
       for (int lane = 0; lane < LANES; lane++)
         check_core_reset_values(lane);
       scoreboard_on = 1'b1;
+      short_workload();
     end
-    reg_write(lane_reg(1, REG_RING_CTRL), 32'h1);
-    reg_check(lane_reg(1, REG_RING_CTRL), 32'h1, 32'h1);
-    reg_write(lane_reg(1, REG_RING_CTRL), 32'h0);
   endtask
 
   // a channel that no lane plan uses
@@ -1396,24 +1533,85 @@ module canopy_tse_tb;
     return c;
   endfunction
 
-  // sweep one reset over the cycles of a core-register write
-  task automatic reset_sweep(input bit core, input bit apb, input int positions);
+  // The first access after a reset, started 0 to 4 pclk cycles after the pin rises, and the pin
+  // released at any phase of pclk. After presetn alone it is served at once. After rst_n it may end
+  // with PSLVERR only while its setup phase comes before the third pclk edge that samples the pin high.
+  task automatic first_access(input bit core, input bit apb);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    bit write;
+    int lane;
+    int earliest;
+    int setup;
+    earliest = 99;
+    for (int delay = 4; delay >= 0; delay--) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        lane = (delay + kind) % LANES;
+        write = (kind == 0);
+        old_value = {1'b0, 31'($urandom)};
+        new_value = {1'b0, 31'($urandom)};
+        reg_write(lane_reg(lane, REG_SEED), old_value);
+        if (core)
+          old_value = 32'd0;
+        #(($urandom % 4000) * 0.001);
+        pulse_reset(core, apb, core ? 32 : 3, 3, 4);
+        repeat (delay) @(negedge pclk);
+        apb_transfer(write, lane_reg(lane, REG_SEED), new_value, rdata, slverr, completed);
+        setup = core_release_edge(apb_setup_edge);
+        if (!completed)
+          fail($sformatf("first access %0d pclk cycles after the reset was abandoned", delay));
+        else if (slverr && (!core || setup >= 3))
+          fail($sformatf("first %s with its setup at pclk edge %0d after rst_n rose ended with PSLVERR", write ? "write" : "read", setup));
+        else if (!slverr && !write && rdata !== old_value)
+          fail($sformatf("first read %0d pclk cycles after the reset returned %h, expected %h", delay, rdata, old_value));
+        if (completed && !slverr && core && setup < earliest)
+          earliest = setup;
+        if (!completed || slverr || !write)
+          new_value = old_value;
+        if (core)
+          wait_core_released();
+        reg_check(lane_reg(lane, REG_SEED), new_value);
+      end
+    end
+    reg_write(lane_reg(0, REG_SEED), 32'd0);
+    if (core)
+      $display("resets: earliest core access served with its setup at pclk edge %0d after rst_n rose", earliest);
+  endtask
+
+  // Sweep one reset over the clk cycles of a core-register write, from its setup phase until the
+  // four-phase handshake of the bridge is back to idle.
+  task automatic reset_sweep(input bit core, input bit apb);
     logic [31:0] rdata;
     bit slverr;
     bit completed;
     logic [63:0] old_value;
     logic [63:0] new_value;
     logic [63:0] entry;
-    realtime reset_time;
-    realtime done_time;
     int lane;
     int c;
     int okay_count;
     int error_count;
     int abandoned_count;
+    int start_edge;
+    int positions;
     okay_count = 0;
     error_count = 0;
     abandoned_count = 0;
+
+    // length of the handshake: the transfer, and about 4 pclk cycles for the request and
+    // acknowledge to fall
+    fork
+      apb_transfer(1'b1, lane_reg(0, REG_SEED), 32'h1, rdata, slverr, completed);
+      begin
+        wait (apb_sel === 1'b1);
+        start_edge = clk_edges;
+      end
+    join
+    positions = clk_edges - start_edge + $rtoi(4 * pclk_period / clk_period) + 2;
+
     for (int position = 0; position < positions; position++) begin
       lane = position % LANES;
       c = spare_channel(lane, position);
@@ -1434,13 +1632,11 @@ module canopy_tse_tb;
             apb_transfer(1'b1, lane_reg(lane, REG_GEN_RATE + 14'(8 * c + 4)), new_value[63:32], rdata, slverr, completed);
           else
             apb_transfer(1'b1, lane_reg(lane, REG_SEED), new_value[31:0], rdata, slverr, completed);
-          done_time = apb_done_time;
         end
         begin
           wait (apb_sel === 1'b1);
           repeat (position) @(posedge clk);
           #(($urandom % 600) * 0.001);
-          reset_time = $realtime;
           pulse_reset(core, apb, core ? 32 : 3, 3);
         end
       join
@@ -1455,16 +1651,9 @@ module canopy_tse_tb;
         error_count++;
       else
         okay_count++;
-      // A write may still end OKAY when rst_n falls in its last pclk cycle, because the slave
-      // registered its answer at the edge before.
-      if (completed && !slverr && core && done_time - reset_time > pclk_period + 0.2)
-        fail($sformatf("write ended OKAY %0.2f ns after rst_n asserted (position %0d)", done_time - reset_time, position));
-
-      // check a later access and the written value
-      reg_check(REG_ID, ID_VALUE);
-      if (core)
-        wait_core_ready();
+      // The first access after the reset is served; the written value is either old or new.
       if (core) begin
+        wait_core_released();
         reg_read64(lane_reg(lane, REG_GEN_RATE + 14'(8 * c)), entry);
         if (completed && !slverr && entry !== new_value)
           fail($sformatf("write ended OKAY but GEN_RATE reads %h, expected %h (position %0d)", entry, new_value, position));
@@ -1484,18 +1673,88 @@ module canopy_tse_tb;
           fail($sformatf("SEED reads %h, neither old nor new (position %0d)", entry[31:0], position));
         reg_write(lane_reg(lane, REG_SEED), 32'h2468_ACE1 + position);
         reg_check(lane_reg(lane, REG_SEED), 32'h2468_ACE1 + position);
-        if (apb)
-          reg_check(REG_SCRATCH, 32'd0);
       end
+      reg_check(REG_ID, ID_VALUE);
+      if (apb)
+        reg_check(REG_SCRATCH, 32'd0);
     end
     $display("resets: sweep of %0d positions, %0d OKAY, %0d PSLVERR, %0d abandoned", positions, okay_count, error_count, abandoned_count);
+  endtask
+
+  // memory and register contents that rst_n keeps
+  task automatic check_core_kept(input int lane, input int reset_edge, input logic [63:0] ring[6], input int ring_entries);
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [31:0] data;
+    int c;
+    int contexts;
+    int in_active;
+    int in_shadow;
+    for (int k = 0; k < PLAN_CHANNELS; k++) begin
+      c = plan_channel[lane][k];
+      reg_read64(lane_reg(lane, REG_GEN_RATE + 14'(8 * c)), entry);
+      if (entry !== plan_rate[lane][k])
+        fail($sformatf("lane %0d channel %0d: GEN_RATE %h after rst_n, expected %h", lane, c, entry, plan_rate[lane][k]));
+      reg_read64(lane_reg(lane, REG_CHK_RATE + 14'(8 * c)), entry);
+      if (entry !== plan_rate[lane][k])
+        fail($sformatf("lane %0d channel %0d: CHK_RATE %h after rst_n, expected %h", lane, c, entry, plan_rate[lane][k]));
+      reg_read64(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), entry);
+      if (entry !== err_base[lane][c])
+        fail($sformatf("lane %0d channel %0d: ERR_BITS %h after rst_n, expected %h", lane, c, entry, err_base[lane][c]));
+    end
+    // A core reset makes the first bank active again, so the written channel fields may show in
+    // either view.
+    in_active = 0;
+    in_shadow = 0;
+    for (int slot = 0; slot < SLOTS; slot += 7) begin
+      reg_read(lane_reg(lane, REG_ACTIVE_CAL + 14'(4 * slot)), data);
+      if (data[7:0] == (plan_calendar[lane][slot] & 8'h7F))
+        in_active++;
+      reg_read(lane_reg(lane, REG_SHADOW_CAL + 14'(4 * slot)), data);
+      if (data[7:0] == (plan_calendar[lane][slot] & 8'h7F))
+        in_shadow++;
+    end
+    if (in_active != (SLOTS + 6) / 7 && in_shadow != (SLOTS + 6) / 7)
+      fail($sformatf("lane %0d: neither calendar bank kept the written channels (%0d and %0d of %0d slots)",
+                     lane, in_active, in_shadow, (SLOTS + 6) / 7));
+    for (int i = 0; i < ring_entries; i++) begin
+      reg_read64(lane_reg(lane, REG_RING + 14'(8 * i)), entry);
+      if (entry !== ring[i])
+        fail($sformatf("lane %0d: RING[%0d] %h after rst_n, %h before", lane, i, entry, ring[i]));
+    end
+
+    // contexts of channels whose last word was written back well before the reset
+    contexts = 0;
+    for (int k = 0; k < PLAN_CHANNELS; k++) begin
+      c = plan_channel[lane][k];
+      if (m_last_word[lane][c] > reset_edge - 30)
+        continue;
+      contexts++;
+      expected = {5'd0, m_cn[lane][c], m_d_next[lane][c], m_d[lane][c], m_acc[lane][c], m_prbs[lane][c]};
+      reg_read64(lane_reg(lane, REG_GEN_STATE + 14'(8 * c)), entry);
+      if (entry !== expected)
+        fail($sformatf("lane %0d channel %0d: GEN_STATE %h after rst_n, expected %h", lane, c, entry, expected));
+      if (m_min_bytes[lane][c] >= 4 && m_total_words[lane][c] >= 12) begin
+        expected = {21'd0, 1'b0, m_d[lane][c], m_acc[lane][c], m_prbs[lane][c]};
+        reg_read64(lane_reg(lane, REG_CHK_STATE + 14'(8 * c)), entry);
+        if (entry !== expected)
+          fail($sformatf("lane %0d channel %0d: CHK_STATE %h after rst_n, expected %h", lane, c, entry, expected));
+      end
+    end
+    if (contexts == 0)
+      fail($sformatf("lane %0d: no context was quiet before rst_n", lane));
+    $display("resets: lane %0d kept its rates, calendar, %0d ring entries and %0d contexts", lane, ring_entries, contexts);
   endtask
 
   task automatic run_resets();
     logic [31:0] rdata;
     bit slverr;
     bit completed;
-    int c;
+    int reset_edge;
+    logic [63:0] entry;
+    logic [63:0] ring[LANES][6];
+    int ring_entries[LANES];
+    int events;
     $display("resets: programming %0d lanes", LANES);
     make_plan();
     start_traffic(1'b1);
@@ -1503,10 +1762,8 @@ module canopy_tse_tb;
     reg_write(REG_SCRATCH, 32'h5CA7_C4ED);
     wait (clk_edges > traffic_base + 10 * frame_words);
     inject_round(0);
-    c = plan_channel[1][4 + 1];
-    reg_check(lane_reg(1, REG_ERR_BITS + 14'(8 * c)), expect_err_bits[1][c]);
 
-    // presetn alone, with a deferred read waiting
+    // presetn alone, with a deferred read waiting; the core keeps running through it
     $display("resets: presetn alone in mid-traffic");
     fork
       apb_transfer(1'b0, lane_reg(LAST, REG_GEN_STATE + 14'(8 * plan_channel[LAST][7])), '0, rdata, slverr, completed);
@@ -1519,19 +1776,52 @@ module canopy_tse_tb;
     reg_check(REG_SCRATCH, 32'd0);
     reg_check(lane_reg(0, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
     reg_check(REG_CORE_STATUS, 32'd0);
-    wait_clk(3 * frame_words);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_SEED), {1'b0, plan_seed[lane]});
+      for (int slot = 0; slot < SLOTS; slot += 11)
+        reg_check(lane_reg(lane, REG_ACTIVE_CAL + 14'(4 * slot)), plan_calendar[lane][slot], 32'hFF);
+    end
+    inject_round(1);
+
+    // the checkers counted through presetn; event frame numbers are left out under load
+    $display("resets: the checkers after presetn alone");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_CM_ERR_COUNT), 32'd0);
+      reg_check(lane_reg(lane, REG_SYNC_LOSS_COUNT), 32'd0);
+      for (int k = 0; k < PLAN_CHANNELS; k++) begin
+        int c;
+        c = plan_channel[lane][k];
+        reg_read64(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), entry);
+        if (entry !== err_base[lane][c] + 64'(expect_err_bits[lane][c]))
+          fail($sformatf("lane %0d channel %0d: ERR_BITS %h after presetn, expected %h", lane, c, entry, err_base[lane][c] + 64'(expect_err_bits[lane][c])));
+      end
+      events = 0;
+      foreach (expect_events[i]) begin
+        if (expect_events[i].lane != lane)
+          continue;
+        reg_read64(lane_reg(lane, REG_RING + 14'(8 * events)), entry);
+        if ((entry & ~64'h0000_FFFF_0000_0000) !== expect_events[i].entry)
+          fail($sformatf("lane %0d: RING[%0d] is %h after presetn, expected %h", lane, events, entry, expect_events[i].entry));
+        if (events < 6)
+          ring[lane][events] = entry;
+        events++;
+      end
+      ring_entries[lane] = (events < 6) ? events : 6;
+      reg_check(lane_reg(lane, REG_RING_PTR), events, 32'hFFFF_01FF);
+    end
 
     // rst_n alone in mid-frame, with a core write waiting
     $display("resets: rst_n alone in mid-traffic");
     reg_write(REG_SCRATCH, 32'h600D_F00D);
     hold_pulses();
     wait (clk_edges - traffic_base == pulse_last + frame_words / 2);
+    reset_edge = clk_edges;
     fork
       apb_transfer(1'b1, lane_reg(LAST, REG_RING_CTRL), 32'h1, rdata, slverr, completed);
       begin
         wait (apb_sel === 1'b1);
         wait_pclk(1);
-        rst_n = 1'b0;
+        drive_resets(1'b0, presetn);
       end
     join
     if (!completed || !slverr)
@@ -1540,16 +1830,17 @@ module canopy_tse_tb;
     reg_check(REG_CORE_STATUS, 32'h1, 32'h1);
     reg_read(lane_reg(0, REG_CTRL), rdata, 1'b1);
     reg_write(lane_reg(1, REG_SEED), 32'h77, 1'b1);
+    reg_read(lane_reg(LAST, REG_GEN_RATE + 14'(8 * plan_channel[LAST][1])), rdata, 1'b1);
     wait_clk(40);
-    rst_n = 1'b1;
-    reg_read(REG_CORE_STATUS, rdata);
+    drive_resets(1'b1, presetn);
+    wait_core_released();
+    reg_check(lane_reg(1, REG_SEED), 32'd0);
     wait_core_ready();
+    wait_clk(140);
     clear_checker_expectations();
     for (int lane = 0; lane < LANES; lane++) begin
       check_core_reset_values(lane);
-      reg_check(lane_reg(lane, REG_ERR_BITS + 14'(8 * plan_channel[lane][4 + lane % 4])), 32'd0);
-      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * plan_channel[lane][5])), plan_rate[lane][5][31:0]);
-      reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * plan_channel[lane][5] + 4)), plan_rate[lane][5][63:32]);
+      check_core_kept(lane, reset_edge, ring[lane], ring_entries[lane]);
     end
     reg_check(REG_SCRATCH, 32'h600D_F00D);
 
@@ -1564,6 +1855,14 @@ module canopy_tse_tb;
     check_checkers();
     traffic_on = 1'b0;
 
+    // the first access after each reset
+    $display("resets: first access after rst_n");
+    first_access(1'b1, 1'b0);
+    $display("resets: first access after presetn");
+    first_access(1'b0, 1'b1);
+    $display("resets: first access after both");
+    first_access(1'b1, 1'b1);
+
     // minimum lengths from a random state
     $display("resets: rst_n at its minimum length");
     minimum_reset(1'b1, 1'b0);
@@ -1574,11 +1873,11 @@ module canopy_tse_tb;
 
     // each cycle of a bridge transfer
     $display("resets: rst_n over a core write");
-    reset_sweep(1'b1, 1'b0, 40);
+    reset_sweep(1'b1, 1'b0);
     $display("resets: presetn over a core write");
-    reset_sweep(1'b0, 1'b1, 40);
+    reset_sweep(1'b0, 1'b1);
     $display("resets: both over a core write");
-    reset_sweep(1'b1, 1'b1, 40);
+    reset_sweep(1'b1, 1'b1);
 
     // traffic once more
     $display("resets: traffic after the sweeps");
@@ -1588,6 +1887,146 @@ module canopy_tse_tb;
     wait (clk_edges > traffic_base + 8 * frame_words);
     stop_traffic();
     check_checkers();
+  endtask
+
+  // Counter entries that the register-file model loads after each clearing sweep, from the file
+  // named by +regfile_preload=TEXT:FILE
+  logic [63:0] err_base[LANES][CHANNELS];
+  int preload_channels[$];
+
+  task automatic read_preload();
+    string setting;
+    string path;
+    string line;
+    int fd;
+    int split;
+    int address;
+    logic [63:0] value;
+    if (!$value$plusargs("regfile_preload=%s", setting))
+      return;
+    split = -1;
+    for (int i = 0; i < setting.len(); i++)
+      if (split < 0 && setting[i] == ":")
+        split = i;
+    path = setting.substr(split + 1, setting.len() - 1);
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open the preload file %s", path));
+      return;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      if ($sscanf(line, "@%h %h", address, value) == 2 && address >= 0 && address < CHANNELS) begin
+        for (int lane = 0; lane < LANES; lane++)
+          err_base[lane][address] = value;
+        preload_channels.push_back(address);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // carries of the 64-bit error counters, from entries preloaded a few counts below them
+  task automatic run_err_carry();
+    logic [63:0] entry;
+    logic [63:0] expected;
+    int targets[LANES][PLAN_CHANNELS];
+    int target_count[LANES];
+    int next[LANES];
+    int c;
+    bit waiting;
+    if (preload_channels.size() == 0) begin
+      fail("err_carry needs +regfile_preload");
+      return;
+    end
+
+    // start from a core reset, whose clearing sweep brings the preload
+    $display("err_carry: %0d preloaded entries a lane", preload_channels.size());
+    traffic_on = 1'b0;
+    pulse_reset(1'b1, 1'b0, 32, 3);
+    wait_core_released();
+    wait_core_ready();
+    wait_clk(140);
+    clear_checker_expectations();
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (preload_channels[i]) begin
+        c = preload_channels[i];
+        reg_read64(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), entry);
+        if (entry !== err_base[lane][c])
+          fail($sformatf("lane %0d channel %0d: ERR_BITS %h before traffic, preloaded %h", lane, c, entry, err_base[lane][c]));
+      end
+
+    // Push each preloaded plan channel of a lane up by at least 8 errored bits, one word at a time
+    // and never on two words in a row, so that the channels stay in sync.
+    make_plan();
+    start_traffic(1'b1);
+    enable_checkers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      next[lane] = 0;
+      target_count[lane] = 0;
+      for (int k = 0; k < PLAN_CHANNELS; k++)
+        foreach (preload_channels[i])
+          if (preload_channels[i] == plan_channel[lane][k] && plan_q[k] >= 4) begin
+            targets[lane][target_count[lane]] = plan_channel[lane][k];
+            target_count[lane]++;
+          end
+      if (target_count[lane] == 0)
+        fail($sformatf("lane %0d: no preloaded entry belongs to a plan channel", lane));
+    end
+    wait (clk_edges > traffic_base + 6 * frame_words);
+    $display("err_carry: injecting errored words");
+    do begin
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (inject_armed[lane]) begin
+          waiting = 1'b1;
+          continue;
+        end
+        for (int tries = 0; tries < target_count[lane]; tries++) begin
+          c = targets[lane][next[lane]];
+          next[lane] = (next[lane] + 1) % target_count[lane];
+          if (expect_err_bits[lane][c] < 8) begin
+            inject_channel[lane] = c;
+            inject_armed[lane] = 1'b1;
+            waiting = 1'b1;
+            break;
+          end
+        end
+      end
+      wait_clk(12);
+      if (clk_edges > traffic_base + 60 * frame_words) begin
+        fail("err_carry: the errored words were not all sent");
+        break;
+      end
+    end while (waiting);
+    stop_traffic();
+    check_checkers();
+
+    // every preloaded entry of every lane, read over both halves
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (preload_channels[i]) begin
+        c = preload_channels[i];
+        expected = err_base[lane][c] + 64'(expect_err_bits[lane][c]);
+        reg_read64(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), entry);
+        if (entry !== expected)
+          fail($sformatf("lane %0d channel %0d: ERR_BITS %h, expected %h", lane, c, entry, expected));
+        if (expect_err_bits[lane][c] > 0) begin
+          $display("err_carry: lane %0d channel %0d: %h + %0d = %h", lane, c, err_base[lane][c], expect_err_bits[lane][c], entry);
+          if (((err_base[lane][c] ^ expected) >> 3) == 0)
+            fail($sformatf("lane %0d channel %0d: %0d errored bits did not reach a carry", lane, c, expect_err_bits[lane][c]));
+        end
+      end
+
+    // read and clear an entry above bit 31
+    for (int lane = 0; lane < LANES; lane++) begin
+      c = targets[lane][0];
+      expected = err_base[lane][c] + 64'(expect_err_bits[lane][c]);
+      reg_check(lane_reg(lane, REG_ERR_BITS_CLR + 14'(8 * c)), expected[31:0]);
+      reg_check(lane_reg(lane, REG_ERR_BITS_CLR + 14'(8 * c + 4)), expected[63:32]);
+      reg_check(lane_reg(lane, REG_ERR_BITS + 14'(8 * c)), 32'd0);
+      reg_check(lane_reg(lane, REG_ERR_BITS + 14'(8 * c + 4)), 32'd0);
+    end
   endtask
 
   int commit_channel[LANES];
@@ -2014,9 +2453,11 @@ module canopy_tse_tb;
         cm_seen[lane][c] = '0;
         cm_prev[lane][c] = '0;
         expect_err_bits[lane][c] = 0;
+        err_base[lane][c] = '0;
         m_rate[lane][c] = '0;
         m_min_bytes[lane][c] = 99;
         m_total_words[lane][c] = 0;
+        m_last_word[lane][c] = -1000;
       end
     end
     for (int i = 0; i < HISTORY; i++) begin
@@ -2028,18 +2469,33 @@ module canopy_tse_tb;
     if (case_name != "")
       case_mode = 1'b1;
     scoreboard_on = 1'b1;
+    read_preload();
 
     initial_reset();
     if (case_mode)
       run_case();
-    else if (test_name == "workload")
-      run_workload();
-    else if (test_name == "resets")
-      run_resets();
-    else if (test_name == "apb")
-      run_apb();
-    else
-      fail($sformatf("no run selected (test '%s')", test_name));
+    else begin
+      // +test= may list several tests, run in turn
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != ",") begin
+          name = {name, test_name.substr(i, i)};
+          continue;
+        end
+        if (name == "workload")
+          run_workload();
+        else if (name == "resets")
+          run_resets();
+        else if (name == "apb")
+          run_apb();
+        else if (name == "err_carry")
+          run_err_carry();
+        else
+          fail($sformatf("no run selected (test '%s')", name));
+        name = "";
+      end
+    end
     $display("%0d APB transfers, %0d clk cycles", apb_transfers, clk_edges);
     finish_run();
   end
