@@ -2,6 +2,7 @@
 # Canopy-TSE test case generator
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -13,10 +14,10 @@ from tse_model import (  # noqa: E402
     ACTIVE_CAL, CHK_FRAME_NO, CHK_RATE, CHK_STAGE_CH, CHK_STAGE_HI, CHK_STAGE_LO,
     CHK_STATE, CM_ERR_COUNT, CTRL, ERR_BITS, ERR_BITS_CLR, GEN_FRAME_NO, GEN_RATE, GEN_STAGE_CH,
     GEN_STAGE_HI, GEN_STAGE_LO, GEN_STATE, GLOBAL_CONFIG, GLOBAL_CORE_STATUS, GLOBAL_ID,
-    GLOBAL_SCRATCH, IN_SYNC0, LANE_WINDOW, MASK32, MASK128, RESTART, RING, RING_CTRL, RING_PTR,
-    SEED, SHADOW_CAL, SLOTS, STATUS, STATUS_CHK_RATE_ERROR, STATUS_GEN_RATE_ERROR,
-    STATUS_PULSE_OVERRUN, SWAP, SYNC_LOSS_COUNT, ZERO_SEED_STATE, Engine, Loopback, ModelError,
-    pack_rate, payload_mask, rate_value,
+    GLOBAL_SCRATCH, IN_SYNC0, LANE_WINDOW, MASK10, MASK31, MASK32, MASK128, RESTART, RING, RING_CTRL, RING_PTR,
+    DEFERRED_READ_LIMIT, SEED, SHADOW_CAL, SLOTS, STATUS, STATUS_CHK_RATE_ERROR, STATUS_GEN_RATE_ERROR,
+    STATUS_PULSE_OVERRUN, SWAP, SYNC_LOSS_COUNT, ZERO_SEED_STATE, HELD_WORD, Engine, Loopback, ModelError,
+    pack_rate, payload_mask, prbs_jump, rate_value,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -58,7 +59,10 @@ class Scenario:
         self.masks = {}
         self.cm_overrides = {}
         self.reads = []
+        self.live_reads = []
         self.plans = {}
+        self.stall = False
+        self.holds = set()
 
     # setup
 
@@ -111,6 +115,9 @@ class Scenario:
         self.write_at(cycle, lane, offset, data)
         return cycle
 
+    def read_at(self, cycle, lane, offset):
+        self.live_reads.append((cycle, address(lane, offset)))
+
     def read(self, lane, offset):
         self.reads.append(address(lane, offset))
 
@@ -119,26 +126,35 @@ class Scenario:
         self.read(lane, offset + 4)
 
     def check_schedule(self):
-        ordered = sorted(self.writes)
+        ordered = sorted([cycle for cycle, _, _ in self.writes] + [cycle for cycle, _ in self.live_reads])
         for before, after in zip(ordered, ordered[1:]):
-            assert after[0] - before[0] >= WRITE_SPACING, \
-                f"{self.name}: writes at {before[0]} and {after[0]} are too close"
+            assert after - before >= WRITE_SPACING, \
+                f"{self.name}: accesses at {before} and {after} are too close"
+        assert all(cycle + LANDING_MAX < self.traffic for cycle, _ in self.live_reads)
         assert all(cycle < self.traffic for cycle in self.pulses)
+        assert all(0 <= cycle < self.traffic for _, cycle in self.holds)
+        assert self.stall or not self.holds
         assert all(cycle + LANDING_MAX < self.traffic for cycle, _, _ in self.writes)
 
 
 class Result:
-    def __init__(self, scenario, engine, loopback, reads):
+    def __init__(self, scenario, engine, loopback, reads, live):
         self.scenario = scenario
         self.engine = engine
         self.loopback = loopback
         self.reads = reads
+        self.live = live
 
     def lane(self, index):
         return self.engine.lanes[index]
 
     def samples(self):
-        return [dict(sampled) for sampled in self.loopback.sampled]
+        merged = []
+        for sampled, held in zip(self.loopback.sampled, self.loopback.held):
+            lane = dict(sampled)
+            lane.update((cycle, HELD_WORD) for cycle in held)
+            merged.append(lane)
+        return merged
 
     def read_value(self, addr):
         for read_address, ok, data in self.reads:
@@ -148,18 +164,23 @@ class Result:
 
 
 def simulate(scenario, landing=None, chk_fill=None):
-    """Run the scenario in the model; landing maps a write's index to its delay."""
+    """Run the scenario in the model; landing maps an access's index (writes, then live reads) to its delay."""
     traffic = scenario.traffic
     if landing is None:
         landing = lambda index: LANDING  # noqa: E731
-    engine = Engine(chk_fill=chk_fill)
+    engine = Engine(chk_fill=chk_fill, stall=scenario.stall)
     for addr, data in scenario.setup:
         if not engine.write(addr, data):
             raise ModelError(f"{scenario.name}: setup write {addr:#06x} refused")
 
-    writes = {}
+    # accesses by landing edge, served in order
+    landed = {}
     for index, (cycle, addr, data) in enumerate(sorted(scenario.writes)):
-        writes.setdefault(cycle + landing(index), []).append((addr, data))
+        landed.setdefault(cycle + landing(index), []).append((cycle, addr, data))
+    for index, (cycle, addr) in enumerate(sorted(scenario.live_reads), len(scenario.writes)):
+        landed.setdefault(cycle + landing(index), []).append((cycle, addr, None))
+    queue = []
+    live = []
 
     loopback = Loopback(engine, scenario.delay)
     for cycle in range(traffic + DRAIN):
@@ -167,10 +188,23 @@ def simulate(scenario, landing=None, chk_fill=None):
         pulse = in_traffic and cycle in scenario.pulses
         loopback.run_edge(cycle, pulse,
                           scenario.masks if in_traffic else None,
-                          scenario.cm_overrides if in_traffic else None)
-        for addr, data in writes.pop(cycle, []):
-            if not engine.write(addr, data):
-                raise ModelError(f"{scenario.name}: write {addr:#06x} = {data:#x} at {cycle} refused")
+                          scenario.cm_overrides if in_traffic else None,
+                          scenario.holds if in_traffic else None)
+        queue += [(cycle, access) for access in landed.pop(cycle, [])]
+        while queue:
+            arrival, (requested, addr, data) = queue[0]
+            write = data is not None
+            if engine.waits(addr, write):
+                if write or cycle - arrival < DEFERRED_READ_LIMIT:
+                    break
+                live.append((requested, addr, False, 0))
+            elif write:
+                if not engine.write(addr, data):
+                    raise ModelError(f"{scenario.name}: write {addr:#06x} = {data:#x} at {requested} refused")
+            else:
+                ok, value = engine.read(addr)
+                live.append((requested, addr, ok, value))
+            queue.pop(0)
 
     # check that traffic was over, looped back and counted well before T
     last = traffic - scenario.delay - SETTLE
@@ -182,23 +216,25 @@ def simulate(scenario, landing=None, chk_fill=None):
         if lane.busy():
             raise ModelError(f"{scenario.name}: lane {lane.index} has not drained")
 
+    if queue:
+        raise ModelError(f"{scenario.name}: access at {queue[0][1][0]} still waits at the end")
     reads = []
     for addr in scenario.reads:
         ok, data = engine.read(addr)
         reads.append((addr, ok, data))
-    return Result(scenario, engine, loopback, reads)
+    return Result(scenario, engine, loopback, reads, live)
 
 
 def check_stable(scenario, reference):
     """Repeat the run with other write landings and checker memory contents."""
-    variants = [("writes land at +5", dict(landing=lambda index: LANDING_MIN)),
-                ("writes land at +60", dict(landing=lambda index: LANDING_MAX)),
-                ("writes land at +1", dict(landing=lambda index: 1)),
-                ("writes land at +70", dict(landing=lambda index: 70))]
+    variants = [("accesses land at +5", dict(landing=lambda index: LANDING_MIN)),
+                ("accesses land at +60", dict(landing=lambda index: LANDING_MAX)),
+                ("accesses land at +1", dict(landing=lambda index: 1)),
+                ("accesses land at +70", dict(landing=lambda index: 70))]
     for seed in (1, 2):
         spread = random.Random(scenario.seed * 100 + seed)
-        offsets = [spread.randint(LANDING_MIN, LANDING_MAX) for _ in scenario.writes]
-        variants.append((f"writes land at random offsets {seed}",
+        offsets = [spread.randint(LANDING_MIN, LANDING_MAX) for _ in scenario.writes + scenario.live_reads]
+        variants.append((f"accesses land at random offsets {seed}",
                          dict(landing=lambda index, offsets=offsets: offsets[index])))
     for seed in (1, 2):
         variants.append((f"checker memory fill {seed}", dict(chk_fill=scenario.seed * 10 + seed)))
@@ -210,6 +246,8 @@ def check_stable(scenario, reference):
             differ = sorted(cycle for cycle in set(want) | set(got) if want.get(cycle) != got.get(cycle))
             if differ:
                 raise ModelError(f"{scenario.name}: lane {lane} output at {differ[0]} changes when {label}")
+        if result.live != reference.live:
+            raise ModelError(f"{scenario.name}: live reads change when {label}: {result.live} against {reference.live}")
         if result.reads != reference.reads:
             for want, got in zip(reference.reads, result.reads):
                 if want != got:
@@ -228,13 +266,18 @@ def write_case(scenario, result, directory):
     lines += [f"W {addr:x} {data:x}" for addr, data in scenario.setup]
     lines += [f"P {cycle}" for cycle in sorted(scenario.pulses)]
     lines += [f"A {cycle} {addr:x} {data:x}" for cycle, addr, data in sorted(scenario.writes)]
+    lines += [f"L {cycle} {addr:x} {data:x}" if ok else f"LE {cycle} {addr:x}" for cycle, addr, ok, data in result.live]
     lines += [f"X {lane:x} {cycle} {mask:032x}" for (lane, cycle), mask in sorted(scenario.masks.items())]
     lines += [f"C {lane:x} {cycle} {cm:x}" for (lane, cycle), cm in sorted(scenario.cm_overrides.items())]
+    lines += [f"H {lane:x} {first} {count}" for lane, first, count in hold_runs(scenario.holds)]
     samples = result.samples()
+    held = {(lane, cycle) for lane, sampled in enumerate(samples)
+            for cycle, word in sampled.items() if word == HELD_WORD and cycle < scenario.traffic}
+    lines += [f"V {lane:x} {first} {count}" for lane, first, count in hold_runs(held)]
     records = []
     for lane, sampled in enumerate(samples):
         for cycle, (data, ch, valid, frame_start, cm) in sampled.items():
-            if cycle < scenario.traffic:
+            if cycle < scenario.traffic and (lane, cycle) not in held:
                 records.append((cycle, lane, f"G {lane:x} {cycle} {frame_start:x} {valid:x} "
                                              f"{ch:x} {cm:x} {data:032x}"))
     lines += [text for _, _, text in sorted(records)]
@@ -247,6 +290,17 @@ def write_case(scenario, result, directory):
     with open(path, "w") as handle:
         handle.write(text)
     return path, len(records), len(text)
+
+
+def hold_runs(holds):
+    """Group (lane, cycle) pairs into runs of consecutive cycles of one lane."""
+    runs = []
+    for lane, cycle in sorted(holds):
+        if runs and runs[-1][0] == lane and runs[-1][1] + runs[-1][2] == cycle:
+            runs[-1][2] += 1
+        else:
+            runs.append([lane, cycle, 1])
+    return [tuple(run) for run in runs]
 
 
 # trace helpers
@@ -262,7 +316,7 @@ def channel_words(result, lane, ch, frame=None):
 
 
 def sample_cycle(entry):
-    return entry["edge"] + 8
+    return entry["out_edge"] + 1
 
 
 def received_cycle(scenario, entry):
@@ -1089,11 +1143,823 @@ def every_channel():
     return scenario, check, plain
 
 
+# stall revision
+
+def hold_edges(scenario, lane, edge, count=1):
+    """Hold the lane at the given edge and the count - 1 edges after it."""
+    for held in range(edge, edge + count):
+        scenario.holds.add((lane, held - 1))
+
+
+def without_holds(scenario):
+    plain = copy.copy(scenario)
+    plain.holds = set()
+    return plain
+
+
+def port_words(result, lane):
+    return [word for _, word in sorted(result.loopback.sampled[lane].items())]
+
+
+def word_entry(result, lane, frame, index):
+    for entry in result.lane(lane).gen_trace:
+        if entry["frame"] == frame and entry["index"] == index:
+            return entry
+    raise KeyError((lane, frame, index))
+
+
+def first_word(result, lane, ch, frame):
+    return channel_words(result, lane, ch, frame)[0]
+
+
+def frame_edges(result, lane):
+    return list(result.lane(lane).frame_trace)
+
+
+def event_position(entry):
+    return (entry >> 16) & MASK10
+
+
+def check_words_kept(result, plain, lanes):
+    for lane in lanes:
+        assert port_words(result, lane) == port_words(plain, lane), f"lane {lane}: holds changed the words"
+
+
+def check_checkers_clean(scenario, result, lanes, masked=()):
+    for lane in lanes:
+        for ch in scenario.plans[lane]["words"]:
+            assert in_sync(result, lane, ch), f"lane {lane} channel {ch} not in sync"
+            if (lane, ch) not in masked:
+                assert result.lane(lane).err_bits[ch] == 0, (lane, ch)
+        assert result.lane(lane).sync_loss_count == 0, lane
+
+
+def held_cycles(result, lane, first, last):
+    sampled = result.loopback.sampled[lane]
+    return sum(1 for cycle in range(first, last) if cycle not in sampled)
+
+
+def mixed_calendar():
+    calendar = [None] * SLOTS
+    for slot in list(range(0, 4)) + list(range(40, 44)):
+        calendar[slot] = 5
+    for slot in (10, 30, 50):
+        calendar[slot] = 100
+    for slot in (20, 21):
+        calendar[slot] = 33
+    for slot in range(60, 80):
+        calendar[slot] = 17
+    return calendar
+
+
+def full_calendar():
+    channels = [1, 2, 3, 64, 65, 90, 127, 0]
+    return [channels[(slot // 2) % len(channels)] for slot in range(SLOTS)]
+
+
+def sparse_calendar():
+    calendar = [None] * SLOTS
+    calendar[50] = 9
+    calendar[5] = 10
+    calendar[15] = 10
+    for slot in range(30, 40):
+        calendar[slot] = 11
+    return calendar
+
+
+def program_stall_lanes(scenario, frame_lengths, calendars, seeds):
+    for lane, (length, calendar, seed) in enumerate(zip(frame_lengths, calendars, seeds)):
+        words = calendar_words(calendar, length)
+        scenario.program_lane(lane, length, calendar, random_rates(scenario.random, words), seed=seed)
+
+
+def stall_reads(scenario, lanes, state_channels=2):
+    for lane in lanes:
+        channels = sorted(scenario.plans[lane]["words"])
+        common_reads(scenario, lane, channels)
+        for ch in channels[:state_channels]:
+            scenario.read_entry(lane, GEN_STATE + 8 * ch)
+
+
+def stall_mid_frame():
+    scenario = Scenario("stall_mid_frame", "one held edge in mid-frame on each lane", 1101, 3)
+    scenario.stall = True
+    period = 161
+    program_stall_lanes(scenario, (160, 160, 160), (mixed_calendar(), full_calendar(), sparse_calendar()),
+                        (0x1234567, 0x5A5A5A5, 0x0C0FFEE))
+    frames = 8
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20
+    plain = simulate(scenario)
+
+    # lane 0 at word 70's issue, lane 1 with word 101 in G3, lane 2 in front of word 34 at the ports
+    hold_edges(scenario, 0, word_entry(plain, 0, 4, 70)["edge"])
+    hold_edges(scenario, 1, word_entry(plain, 1, 5, 101)["edge"] + 3)
+    hold_edges(scenario, 2, word_entry(plain, 2, 6, 34)["out_edge"])
+
+    # an errored word after the hold, whose event position counts the held cycle
+    held = simulate(scenario)
+    marked = word_entry(held, 0, 4, 75)
+    scenario.masks[(0, received_cycle(scenario, marked))] = 1 << 120
+
+    stall_reads(scenario, range(3))
+    scenario.read_entry(0, RING)
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            assert frame_edges(result, lane) == frame_edges(reference, lane), lane
+        check_checkers_clean(scenario, result, range(3), masked={(0, 17)})
+        assert result.lane(0).err_bits[17] == 1
+        assert event_position(result.lane(0).ring[0]) == 76
+        entry = word_entry(result, 2, 6, 34)
+        assert entry["out_edge"] == word_entry(reference, 2, 6, 34)["out_edge"] + 1
+        print("  one held cycle a lane, frames on their pulses, event at word position 76")
+    return scenario, check
+
+
+def stall_consecutive():
+    scenario = Scenario("stall_consecutive", "runs of held edges up to every spare cycle of a frame", 1102, 2)
+    scenario.stall = True
+    period = 180
+    program_stall_lanes(scenario, (160, 160, 160), (mixed_calendar(), full_calendar(), mixed_calendar()),
+                        (0x2222222, 0x3333333, 0x4444444))
+    frames = 8
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 160 + 8 + 2 + SETTLE + 20
+    plain = simulate(scenario)
+
+    # lane 0: runs of 2, 3 and 5; lane 1: all 20 spare cycles at once
+    for frame, index, count in ((3, 30, 2), (4, 90, 3), (5, 150, 5)):
+        hold_edges(scenario, 0, word_entry(plain, 0, frame, index)["edge"], count)
+    hold_edges(scenario, 1, word_entry(plain, 1, 4, 100)["edge"], 20)
+
+    # lane 2: every other edge for 30 edges, then 19 in a row in front of the ports
+    start = word_entry(plain, 2, 4, 40)["edge"]
+    for edge in range(start, start + 30, 2):
+        hold_edges(scenario, 2, edge)
+    hold_edges(scenario, 2, word_entry(plain, 2, 6, 62)["out_edge"], 19)
+
+    held = simulate(scenario)
+    marked = word_entry(held, 1, 4, 120)
+    scenario.masks[(1, received_cycle(scenario, marked))] = 0x3 << 100
+    stall_reads(scenario, range(3))
+    scenario.read_entry(1, RING)
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            assert frame_edges(result, lane) == frame_edges(reference, lane), lane
+        ch = marked["channel"]
+        check_checkers_clean(scenario, result, range(3), masked={(1, ch)})
+        assert result.lane(1).err_bits[ch] == 2
+        assert event_position(result.lane(1).ring[0]) == 140
+        gap = held_cycles(result, 1, sample_cycle(word_entry(result, 1, 4, 92)),
+                          sample_cycle(word_entry(result, 1, 4, 93)))
+        assert gap == 20, gap
+        print(f"  {len(scenario.holds)} held edges, frames on their pulses, 20 held cycles in a row on lane 1")
+    return scenario, check
+
+
+def stall_frame_edges():
+    scenario = Scenario("stall_frame_edges", "held edges at the first and the last word of a frame", 1103, 2)
+    scenario.stall = True
+    period = 82
+    program_stall_lanes(scenario, (80, 80, 82), (mixed_calendar(), full_calendar(), full_calendar()),
+                        (0x1357913, 0x2468024, 0x0BEEF00))
+    frames = 9
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 82 + 8 + 2 + SETTLE + 20
+    plain = simulate(scenario)
+
+    # lane 0 at the issue side: word 0 issued late, word 0 waiting in G0, the last word, the edge after it
+    hold_edges(scenario, 0, word_entry(plain, 0, 3, 0)["edge"])
+    hold_edges(scenario, 0, word_entry(plain, 0, 4, 0)["edge"] + 1)
+    hold_edges(scenario, 0, word_entry(plain, 0, 5, 79)["edge"])
+    hold_edges(scenario, 0, word_entry(plain, 0, 6, 79)["edge"] + 1)
+
+    # lane 1 at the ports: a held cycle in front of and behind the first and the last word
+    hold_edges(scenario, 1, word_entry(plain, 1, 3, 0)["out_edge"])
+    hold_edges(scenario, 1, word_entry(plain, 1, 4, 0)["out_edge"] + 1)
+    hold_edges(scenario, 1, word_entry(plain, 1, 5, 79)["out_edge"])
+    hold_edges(scenario, 1, word_entry(plain, 1, 6, 79)["out_edge"] + 1)
+
+    # lane 2 sends back to back, so each hold makes every later frame one edge later
+    hold_edges(scenario, 2, word_entry(plain, 2, 3, 0)["edge"])
+    held = simulate(scenario)
+    hold_edges(scenario, 2, word_entry(held, 2, 5, 81)["edge"])
+    held = simulate(scenario)
+    hold_edges(scenario, 2, word_entry(held, 2, 7, 0)["out_edge"])
+
+    stall_reads(scenario, range(3))
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        late = [edge - base for edge, base in zip(frame_edges(result, 0), frame_edges(reference, 0))]
+        assert late[2] == 1 and late.count(0) == len(late) - 1, late
+        assert frame_edges(result, 1) == frame_edges(reference, 1)
+        late = [edge - base for edge, base in zip(frame_edges(result, 2), frame_edges(reference, 2))]
+        assert late == [0, 0, 1, 1, 1, 2, 2, 3, 3], late
+        first = word_entry(result, 1, 3, 0)
+        assert first["out_edge"] == word_entry(reference, 1, 3, 0)["out_edge"] + 1
+        assert result.loopback.sampled[1][sample_cycle(first)][3] == 1
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  lane 2 frames late by {late}")
+    return scenario, check
+
+
+def stall_spare():
+    scenario = Scenario("stall_spare", "held edges that use every spare cycle of a frame and one more", 1104, 2)
+    scenario.stall = True
+    period = 164
+    program_stall_lanes(scenario, (160, 163, 163), (mixed_calendar(), full_calendar(), mixed_calendar()),
+                        (0x5555AAA, 0x0F0F0F0, 0x7654321))
+    frames = 11
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 163 + 8 + 2 + SETTLE + 20
+    plain = simulate(scenario)
+
+    # lane 0: four held edges in frame 3, five in frame 5, and the four idle edges after frame 8
+    for index in (10, 50, 90, 130):
+        hold_edges(scenario, 0, word_entry(plain, 0, 3, index)["edge"])
+    for index in (10, 40, 70, 100, 130):
+        hold_edges(scenario, 0, word_entry(plain, 0, 5, index)["edge"])
+    hold_edges(scenario, 0, word_entry(plain, 0, 8, 159)["edge"] + 1, 4)
+
+    # lane 2: two held edges with one spare cycle, as in the specification's example
+    hold_edges(scenario, 2, word_entry(plain, 2, 3, 20)["edge"])
+    hold_edges(scenario, 2, word_entry(plain, 2, 3, 120)["edge"])
+
+    # lane 1: a hold longer than a frame period, which drops a pulse
+    hold_edges(scenario, 1, word_entry(plain, 1, 4, 20)["edge"], 170)
+    stall_reads(scenario, range(3))
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, (0, 2))
+        late = [edge - base for edge, base in zip(frame_edges(result, 0), frame_edges(reference, 0))]
+        assert late == [0] * 5 + [1] + [0] * (len(late) - 6), late
+        late = [edge - base for edge, base in zip(frame_edges(result, 2), frame_edges(reference, 2))]
+        assert late == [0, 0, 0, 1] + [0] * (len(late) - 4), late
+        words = port_words(result, 1)
+        plain_words = port_words(reference, 1)
+        assert len(plain_words) - len(words) == 163 and plain_words[:len(words)] == words
+        assert result.lane(1).gen_frame_no == reference.lane(1).gen_frame_no - 1
+        assert result.lane(1).status() & STATUS_PULSE_OVERRUN
+        for lane in (0, 2):
+            assert not result.lane(lane).status() & STATUS_PULSE_OVERRUN
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  lane 1 sent {result.lane(1).gen_frame_no} frames for {frames} pulses")
+    return scenario, check
+
+
+def stall_loop():
+    scenario = Scenario("stall_loop", "held edges while one channel owns consecutive words", 1105, 4)
+    scenario.stall = True
+    rng = scenario.random
+    period = 200
+
+    # lane 0: a run of 16 words of channel 12; lane 1: one channel in every slot
+    calendar = [None] * SLOTS
+    for slot in range(16):
+        calendar[slot] = 12
+    for slot in range(20, 80, 10):
+        calendar[slot] = 20
+    for slot in (25, 45, 65):
+        calendar[slot] = 21
+    scenario.program_lane(0, 160, calendar, {12: (32 * 14 + 5, 0x3000), 20: (12 * 16, 0), 21: (6 * 9 + 2, 0x3000)},
+                          seed=0x0E0E0E0)
+    scenario.program_lane(1, 160, [30] * SLOTS, {30: (160 * 12 + 17, 0x7777)}, seed=0x3030303)
+
+    # lane 2: two channels in turns, and a channel of one word
+    calendar = [None] * SLOTS
+    for slot in range(40):
+        calendar[slot] = 7 if slot % 2 else 6
+    calendar[50] = 8
+    scenario.program_lane(2, 160, calendar, {6: (40 * 11 + 3, 0x9000), 7: (40 * 13 + 39, 0xF000), 8: (14, 0x8000)},
+                          seed=0x6060606)
+    frames = 10
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 160 + 8 + 4 + SETTLE + 20
+    plain = simulate(scenario)
+
+    # lane 0: holds at offsets from the run's first word, which they catch in every stage
+    patterns = {3: [1], 4: [2, 3], 5: list(range(1, 17, 2)), 6: [4, 9, 14], 7: list(range(5, 11))}
+    for frame, offsets in patterns.items():
+        base = word_entry(plain, 0, frame, 80)["edge"]
+        for offset in offsets:
+            hold_edges(scenario, 0, base + offset)
+    base = word_entry(plain, 0, 8, 0)["edge"]
+    hold_edges(scenario, 0, base + 1, 2)
+
+    # lanes 1 and 2: random held edges, at most 30 a frame period
+    for lane in (1, 2):
+        for frame in range(3, 10):
+            start = word_entry(plain, lane, frame, 0)["edge"]
+            for edge in rng.sample(range(start + 1, start + 170), 30):
+                hold_edges(scenario, lane, edge)
+    stall_reads(scenario, range(3))
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            assert frame_edges(result, lane) == frame_edges(reference, lane), lane
+        check_checkers_clean(scenario, result, range(3))
+        for lane in range(3):
+            channels = sorted(scenario.plans[lane]["words"])
+            assert check_gmp(result, lane, channels, range(3, frames + 1)) > 0
+        print(f"  {len(scenario.holds)} held edges on runs of one channel, every word kept")
+    return scenario, check
+
+
+def stall_swap():
+    scenario = Scenario("stall_swap", "held edges at the frame starts of a calendar swap", 1106, 2)
+    scenario.stall = True
+    period = 90
+    first_pulse = 2
+    old_calendars = []
+    new_calendars = []
+    for lane in range(3):
+        old = [None] * SLOTS
+        new = [None] * SLOTS
+        channels = (5 + lane, 9 + lane, 70 + lane)
+        old[0] = old[1] = channels[0]
+        old[40] = channels[1]
+        old[79] = channels[2]
+        new[5] = new[6] = channels[0]
+        new[60] = channels[1]
+        new[0] = channels[2]
+        old_calendars.append(old)
+        new_calendars.append(new)
+        rates = {channels[0]: (21, 0x4000), channels[1]: (13, 0xC000), channels[2]: (16, 0x1111)}
+        scenario.program_lane(lane, 80, old, rates, seed=0x51A9000 + lane)
+
+    # each lane writes its new calendar and requests the swap early in a frame
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    cycle = frame_edge(3) + 5
+    swap_writes = []
+    for lane in range(3):
+        for slot, ch in enumerate(new_calendars[lane]):
+            if ch is not None:
+                cycle = scenario.write_after(cycle, lane, SHADOW_CAL + 4 * slot, 0x80 | ch)
+        frame = (cycle + 60 - first_pulse) // period + 2
+        cycle = frame_edge(frame) + 5
+        scenario.write_at(cycle, lane, SWAP, 1)
+        swap_writes.append((lane, cycle, frame))
+    frames = swap_writes[-1][2] + 10
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = frame_edge(frames) + 80 + 8 + 2 + SETTLE + 20 + 80
+    plain = simulate(scenario)
+
+    # lane 0: the two frame starts of its swap; lane 1: the new slot 0 in G0 and the old calendar's last words
+    accept = {lane: frame + 1 for lane, _, frame in swap_writes}
+    starts = frame_edges(plain, 0)
+    hold_edges(scenario, 0, starts[accept[0] - 1])
+    hold_edges(scenario, 0, starts[accept[0]])
+    starts = frame_edges(plain, 1)
+    hold_edges(scenario, 1, starts[accept[1]] + 1)
+    hold_edges(scenario, 1, starts[accept[1]] - 4, 3)
+
+    # lane 2: its swap request lands while the lane is held
+    _, write_cycle, _ = swap_writes[2]
+    hold_edges(scenario, 2, write_cycle + 1, 75)
+
+    for lane in range(3):
+        common_reads(scenario, lane, sorted(scenario.plans[lane]["words"]))
+        for slot in (0, 5, 6, 60):
+            scenario.read(lane, ACTIVE_CAL + 4 * slot)
+        for slot in (0, 1, 40, 79):
+            scenario.read(lane, SHADOW_CAL + 4 * slot)
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            model = result.lane(lane)
+            assert [valid for valid, _ in model.active_cal] == [1 if ch is not None else 0
+                                                                 for ch in new_calendars[lane]]
+            assert not model.swap_pending
+            swapped = [entry for entry in model.gen_trace if entry["frame"] == accept[lane] + 1]
+            assert swapped and swapped[0]["index"] == 0, lane
+        assert frame_edges(result, 0)[accept[0] - 1] == frame_edges(reference, 0)[accept[0] - 1] + 1
+        late = [edge - base for edge, base in zip(frame_edges(result, 2), frame_edges(reference, 2))]
+        assert max(late) > 0 and late[-1] == 0, late
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  swaps applied at frames {sorted(frame + 1 for frame in accept.values())}, lane 2 late by {late}")
+    return scenario, check
+
+
+def stall_resize():
+    scenario = Scenario("stall_resize", "held edges through a live resize with staged rates", 1107, 3)
+    scenario.stall = True
+    period = 170
+    first_pulse = 2
+    old_calendar = [None] * SLOTS
+    old_calendar[0] = 2
+    old_calendar[40] = 2
+    old_calendar[20] = 7
+    old_calendar[21] = 9
+    new_calendar = list(old_calendar)
+    new_calendar[60] = 2
+    rates = {2: (50, 0x8000), 7: (40, 0x1234), 9: (30, 0)}
+    new_words = calendar_words(new_calendar, 160)[2]
+    new_rate = rate_value(new_words, 16 * new_words - 7, 0x6000)
+
+    for lane in range(3):
+        scenario.program_lane(lane, 160, old_calendar, rates, seed=0x600D + lane)
+        scenario.setup_write(lane, CHK_STAGE_LO, new_rate & MASK32)
+        scenario.setup_write(lane, CHK_STAGE_HI, new_rate >> 32)
+
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    cycle = frame_edge(2) + 40
+    for lane in range(3):
+        for slot, ch in enumerate(new_calendar):
+            if ch is not None:
+                cycle = scenario.write_after(cycle, lane, SHADOW_CAL + 4 * slot, 0x80 | ch)
+        cycle = scenario.write_after(cycle, lane, GEN_STAGE_LO, new_rate & MASK32)
+        cycle = scenario.write_after(cycle, lane, GEN_STAGE_HI, new_rate >> 32)
+        cycle = scenario.write_after(cycle, lane, GEN_STAGE_CH, 0x80000000 | 2)
+
+    # one lane a frame: the swap request, then the checker staging in the frame that accepts it
+    frame_f = 1
+    while frame_edge(frame_f - 1) + 20 <= cycle + WRITE_SPACING:
+        frame_f += 1
+    accept = {}
+    for lane in range(3):
+        frame = frame_f + lane
+        scenario.write_at(frame_edge(frame - 1) + 98, lane, SWAP, 1)
+        scenario.write_at(frame_edge(frame) + 15, lane, CHK_STAGE_CH, 0x80000000 | 2)
+        accept[lane] = frame
+    frames = frame_f + 7
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = first_pulse + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20
+
+    # lane 0: the frame starts f, f + 1 and f + 2, the rate commit after f + 1 and the staging clear after f + 2
+    starts = [frame_edge(frame) for frame in range(frames + 1)]
+    f0 = accept[0]
+    hold_edges(scenario, 0, starts[f0])
+    hold_edges(scenario, 0, starts[f0 + 1], 3)
+    hold_edges(scenario, 0, starts[f0 + 2], 2)
+
+    # lane 1: channel 2's first word of frames f and f + 1 waiting in G0 and in G2
+    f1 = accept[1]
+    for frame in (f1, f1 + 1):
+        hold_edges(scenario, 1, starts[frame] + 1)
+        hold_edges(scenario, 1, starts[frame] + 3)
+
+    # lane 2: the new words of channel 2 and the start of f + 2
+    f2 = accept[2]
+    for index in (40, 60, 120, 140):
+        hold_edges(scenario, 2, starts[f2 + 1] + index)
+    hold_edges(scenario, 2, starts[f2 + 2])
+
+    for lane in range(3):
+        common_reads(scenario, lane, [2, 7, 9])
+        for offset in (GEN_STAGE_CH, GEN_STAGE_LO, GEN_STAGE_HI, CHK_STAGE_CH):
+            scenario.read(lane, offset)
+        scenario.read_entry(lane, GEN_RATE + 8 * 2)
+        scenario.read_entry(lane, CHK_RATE + 8 * 2)
+        scenario.read_entry(lane, GEN_STATE + 8 * 2)
+        scenario.read_entry(lane, CHK_STATE + 8 * 2)
+        for slot in (0, 20, 40, 60):
+            scenario.read(lane, ACTIVE_CAL + 4 * slot)
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            frame = accept[lane]
+            first_new = channel_words(result, lane, 2, frame + 1)
+            assert len(first_new) == new_words
+            totals, signalled, _ = gmp_frames(result, lane)
+            assert totals[(2, frame + 1)] == signalled[(2, frame)]
+            assert signalled[(2, frame)] in (16 * new_words - 7, 16 * new_words - 6)
+            assert result.lane(lane).gen_rate[2] == new_rate
+            assert result.lane(lane).status() & 7 == 0
+            assert check_gmp(result, lane, [2, 7, 9], range(3, frames + 1)) > 0
+            assert result.lane(lane).cm_err_count == 3
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  resize applied at frames {[accept[lane] + 1 for lane in range(3)]}, every frame carries its Cm")
+    return scenario, check
+
+
+def stall_restart():
+    scenario = Scenario("stall_restart", "held edges in the cycle of a channel restart", 1108, 3)
+    scenario.stall = True
+    period = 240
+    first_pulse = 2
+    calendar = [None] * SLOTS
+    for slot in range(8):
+        calendar[slot] = 3
+    for slot in range(8, 80, 10):
+        calendar[slot] = 50
+    others = [11, 12, 13, 14]
+    free = [slot for slot in range(SLOTS) if calendar[slot] is None]
+    for index, slot in enumerate(free):
+        calendar[slot] = others[(index // 4) % len(others)]
+    words = calendar_words(calendar, 160)
+    rates = random_rates(scenario.random, words, low=6)
+    seeds = (0x1D1D1D1, 0x2E2E2E2, 0x3F3F3F3)
+    for lane in range(3):
+        scenario.program_lane(lane, 160, calendar, rates, seed=seeds[lane])
+    frames = 11
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = first_pulse + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20
+
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    plain = simulate(scenario)
+
+    # lane 0: a request in frame 4, and channel 50's first word of frame 5 issued one edge late
+    scenario.write_at(frame_edge(4) + 30, 0, RESTART, 0x100 | 50)
+    hold_edges(scenario, 0, first_word(plain, 0, 50, 5)["edge"])
+
+    # lane 1: a request in frame 4, taken by channel 3 at frame 5, and a second one while that word waits in G0
+    scenario.write_at(frame_edge(4) + 120, 1, RESTART, 0x100 | 3)
+    issue = first_word(plain, 1, 3, 5)["edge"]
+    scenario.write_at(issue, 1, RESTART, 0x100 | 3)
+    hold_edges(scenario, 1, issue + 1, 75)
+
+    # lane 0: a request that lands while channel 11's first word of frame 7 waits in G0
+    issue = first_word(plain, 0, 11, 7)["edge"]
+    scenario.write_at(issue, 0, RESTART, 0x100 | 11)
+    hold_edges(scenario, 0, issue + 1, 75)
+
+    # lane 2: the first frame's first words held in G0, and a request just after channel 12's first word
+    starts = frame_edges(plain, 2)
+    hold_edges(scenario, 2, starts[1] + 1)
+    hold_edges(scenario, 2, first_word(plain, 2, 50, 2)["edge"] + 1, 2)
+    issue = first_word(plain, 2, 12, 8)["edge"]
+    scenario.write_at(issue + 5, 2, RESTART, 0x100 | 12)
+
+    channels = sorted(words)
+    for lane in range(3):
+        common_reads(scenario, lane, channels)
+        for ch in (3, 50, 11, 12):
+            scenario.read_entry(lane, GEN_STATE + 8 * ch)
+
+    def check(result):
+        expected = [{ch: [2] for ch in channels} for _ in range(3)]
+        expected[0][50].append(5)
+        expected[0][11].append(7)
+        expected[1][3].append(5)
+        expected[2][12].append(9)
+        for lane in range(3):
+            taken = {}
+            for entry in result.lane(lane).gen_trace:
+                if entry["restart"]:
+                    taken.setdefault(entry["channel"], []).append(entry["frame"])
+                    assert entry["start_state"] == seeds[lane]
+            assert taken == expected[lane], (lane, taken)
+            for ch in channels:
+                assert in_sync(result, lane, ch), (lane, ch)
+            check_gmp(result, lane, channels, range(3, frames + 1))
+            for lane_frame in range(1, frames):
+                assert frame_edges(result, lane)[lane_frame] == frame_start_edge(first_pulse, period, lane_frame + 1) \
+                    or lane == 2 and lane_frame == 1
+        assert result.lane(0).sync_loss_count == 2
+        assert result.lane(1).sync_loss_count == 1
+        assert result.lane(2).sync_loss_count == 1
+        print("  restarts taken at lane 0 frames 5 and 7, lane 1 frame 5 once, lane 2 frame 9")
+    return scenario, check
+
+
+def stall_frame_pulse():
+    scenario = Scenario("stall_frame_pulse", "held edges in the cycles of frame pulses", 1109, 2)
+    scenario.stall = True
+    calendar = [None] * SLOTS
+    calendar[0] = 1
+    calendar[1] = 1
+    calendar[50] = 2
+    for slot in range(10, 20):
+        calendar[slot] = 3
+    per_word = {1: (10, 0x4000), 2: (5, 0x8000), 3: (13, 0x1000)}
+    lengths = (60, 60, 100)
+    for lane, length in enumerate(lengths):
+        words = calendar_words(calendar, length)
+        lane_rates = {ch: (per_word[ch][0] * words[ch] + words[ch] // 3, per_word[ch][1]) for ch in words}
+        scenario.program_lane(lane, length, calendar, lane_rates, seed=0x1212121 * (lane + 1))
+
+    single, double, inside, held_long = 400, 600, 800, 1100
+    scenario.pulses.update([2, 200, single, double, double + 1, inside, inside + 50, held_long, 1300, 1310, 1500])
+
+    # a pulse whose pending flag is set at a held edge, and one whose start edge is held
+    hold_edges(scenario, 0, single + 1)
+    hold_edges(scenario, 1, single + 2)
+    hold_edges(scenario, 2, single + 1, 4)
+
+    # two pulses in a row: a held start edge drops the second one
+    hold_edges(scenario, 1, double + 2)
+    hold_edges(scenario, 2, double + 1)
+
+    # a pulse during a frame, with held edges where the frame should end
+    hold_edges(scenario, 2, inside + 51)
+    hold_edges(scenario, 0, inside + 2 + 58, 5)
+    hold_edges(scenario, 1, inside + 2 + 59)
+
+    # the lane held across a pulse
+    hold_edges(scenario, 1, held_long - 3, 14)
+    hold_edges(scenario, 0, held_long + 2, 2)
+    scenario.traffic = 1500 + 2 + 100 + 8 + 2 + SETTLE + 20
+
+    for lane in range(3):
+        common_reads(scenario, lane, [1, 2, 3])
+
+    def check(result):
+        starts = [frame_edges(result, lane) for lane in range(3)]
+        assert single + 2 in starts[0] and single + 3 in starts[1] and single + 5 in starts[2]
+        assert double + 2 in starts[0] and double + 62 in starts[0]
+        assert double + 3 in starts[1] and not any(double + 3 < edge < inside for edge in starts[1])
+        assert double + 2 in starts[2] and double + 102 in starts[2]
+        assert inside + 2 + 100 + 1 in starts[2]
+        assert inside + 2 + 60 + 5 in starts[0] and inside + 2 + 60 + 1 in starts[1]
+        assert held_long + 11 in starts[1] and held_long + 4 in starts[0] and held_long + 2 in starts[2]
+        assert result.lane(1).status() & STATUS_PULSE_OVERRUN
+        assert not result.lane(0).status() & STATUS_PULSE_OVERRUN
+        assert not result.lane(2).status() & STATUS_PULSE_OVERRUN
+        check_checkers_clean(scenario, result, range(3))
+        print("  frames issued at " + "; ".join(f"lane {lane}: {result.lane(lane).gen_frame_no}" for lane in range(3)))
+    return scenario, check
+
+
+def stall_idle_slot():
+    scenario = Scenario("stall_idle_slot", "held edges at idle calendar slots", 1110, 2)
+    scenario.stall = True
+    period = 90
+    calendar = [None] * SLOTS
+    for slot in range(0, 20, 2):
+        calendar[slot] = 40
+    calendar[41] = 41
+    calendar[43] = 41
+    sparse = [None] * SLOTS
+    sparse[40] = 61
+    sparse[79] = 60
+    calendars = (sparse_calendar(), calendar, sparse)
+    for lane in range(3):
+        words = calendar_words(calendars[lane], 80)
+        scenario.program_lane(lane, 80, calendars[lane], random_rates(scenario.random, words),
+                              seed=0x0ABCDEF + lane)
+    frames = 12
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 80 + 8 + 2 + SETTLE + 20
+    plain = simulate(scenario)
+    starts = {lane: frame_edges(plain, lane) for lane in range(3)}
+
+    def issue(lane, frame, index):
+        return starts[lane][frame - 1] + index
+
+    # lane 0, whose slot 0 is idle: an idle word in mid-frame, idle word 0 in G0 and at the ports, a late start
+    hold_edges(scenario, 0, issue(0, 3, 20))
+    hold_edges(scenario, 0, issue(0, 4, 0) + 1)
+    hold_edges(scenario, 0, issue(0, 5, 0) + 7)
+    hold_edges(scenario, 0, issue(0, 6, 0) + 8)
+    hold_edges(scenario, 0, issue(0, 7, 0))
+    hold_edges(scenario, 0, issue(0, 8, 60), 8)
+
+    # lane 1: idle words between the words of one channel
+    hold_edges(scenario, 1, issue(1, 3, 1))
+    hold_edges(scenario, 1, issue(1, 4, 3) + 7)
+    hold_edges(scenario, 1, issue(1, 5, 20), 3)
+
+    # lane 2: a long hold over the idle slots, then the idle edges between frames
+    hold_edges(scenario, 2, issue(2, 4, 5), 30)
+    hold_edges(scenario, 2, issue(2, 9, 80), 10)
+    stall_reads(scenario, range(3))
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        late = [edge - base for edge, base in zip(frame_edges(result, 0), frame_edges(reference, 0))]
+        assert late[6] == 1 and late.count(0) == len(late) - 1, late
+        idle_start = reference.loopback.sampled[0][starts[0][4] + 8]
+        assert idle_start == (0, 0, 0, 1, 0)
+        assert result.loopback.sampled[0].get(starts[0][4] + 8) is None
+        assert result.loopback.sampled[0][starts[0][4] + 9] == idle_start
+        assert frame_edges(result, 1) == frame_edges(reference, 1)
+        late = [edge - base for edge, base in zip(frame_edges(result, 2), frame_edges(reference, 2))]
+        assert late[4] == 20 and late[-1] == 0, late
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  idle words kept; lane 2 frames late by {late}")
+    return scenario, check
+
+
+def stall_one_lane():
+    scenario = Scenario("stall_one_lane", "one lane held at random while the others run", 1111, 3)
+    scenario.stall = True
+    rng = scenario.random
+    period = 200
+    calendar = mixed_calendar()
+    words = calendar_words(calendar, 160)
+    rates = random_rates(rng, words)
+    for lane in range(3):
+        scenario.program_lane(lane, 160, calendar, rates, seed=0x4B1D4B1)
+    frames = 10
+    scenario.pulse_train(2, period, frames)
+    scenario.traffic = 2 + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20 + 40
+    for window in range(2, frames):
+        start = 2 + window * period
+        for edge in rng.sample(range(start, start + period), 35):
+            hold_edges(scenario, 1, edge)
+    stall_reads(scenario, range(3))
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        for lane in (0, 2):
+            assert result.loopback.sampled[lane] == reference.loopback.sampled[lane], lane
+        assert result.loopback.sampled[0] == result.loopback.sampled[2]
+        assert port_words(result, 1) == port_words(result, 0)
+        for edge, base in zip(frame_edges(result, 1), frame_edges(result, 0)):
+            assert base <= edge < base + period - 160, (edge, base)
+        check_checkers_clean(scenario, result, range(3))
+        for lane in range(3):
+            assert result.lane(lane).err_bits == result.lane(0).err_bits
+        print(f"  lane 1 held at {len(scenario.holds)} edges, lanes 0 and 2 unchanged to the cycle")
+    return scenario, check
+
+
+def stall_software():
+    scenario = Scenario("stall_software", "generator memory accesses that wait for a hold to end", 1112, 2)
+    scenario.stall = True
+    period = 200
+    first_pulse = 2
+    calendar = [None] * SLOTS
+    for slot in range(4):
+        calendar[slot] = 4
+    for slot in range(40, 48):
+        calendar[slot] = 6
+    calendar[60] = 8
+    program_stall_lanes(scenario, (160, 160, 160), (calendar, mixed_calendar(), full_calendar()),
+                        (0x50F7A5E, 0x1E1E1E1, 0x2D2D2D2))
+    frames = 22
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = first_pulse + (frames - 1) * period + 2 + 160 + 8 + 2 + SETTLE + 20
+
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    # a rate entry written while the lane is held, so that its high half waits for the hold to end
+    spare_rate = rate_value(12, 12 * 9 + 5, 0x2468)
+    start = frame_edge(3) + 20
+    hold_edges(scenario, 0, start, 200)
+    scenario.write_at(start + 10, 0, GEN_RATE + 8 * 99, spare_rate & MASK32)
+    scenario.write_at(start + 90, 0, GEN_RATE + 8 * 99 + 4, spare_rate >> 32)
+
+    # deferred reads of a context and of the written rate, each served once its hold ends
+    start = frame_edge(9) + 20
+    state_hold = start
+    hold_edges(scenario, 0, start, 150)
+    scenario.read_at(start + 10, 0, GEN_STATE + 8 * 4)
+    scenario.read_at(start + 90, 0, GEN_STATE + 8 * 4 + 4)
+    start = frame_edge(11) + 20
+    hold_edges(scenario, 0, start, 150)
+    scenario.read_at(start + 10, 0, GEN_RATE + 8 * 99)
+    scenario.read_at(start + 90, 0, GEN_RATE + 8 * 99 + 4)
+
+    # a deferred read that meets a hold longer than its limit
+    start = frame_edge(13) + 20
+    hold_edges(scenario, 0, start, DEFERRED_READ_LIMIT + 300)
+    scenario.read_at(start + 10, 0, GEN_STATE + 8 * 6)
+
+    stall_reads(scenario, range(3))
+    scenario.read_entry(0, GEN_RATE + 8 * 99)
+
+    def check(result):
+        live = [(ok, value) for _, _, ok, value in result.live]
+        assert [ok for ok, _ in live] == [True] * 4 + [False], live
+        assert [value for _, value in live[2:]] == [spare_rate & MASK32, spare_rate >> 32, 0], live
+        last = [entry for entry in channel_words(result, 0, 4) if entry["edge"] < state_hold][-1]
+        assert live[0][1] & MASK31 == prbs_jump(last["start_state"], last["bytes"])
+        assert result.lane(0).gen_rate[99] == spare_rate
+        assert result.lane(0).status() & STATUS_PULSE_OVERRUN
+        reference = simulate(without_holds(scenario))
+        for lane in (1, 2):
+            assert result.loopback.sampled[lane] == reference.loopback.sampled[lane], lane
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  live reads {[hex(value) if ok else 'PSLVERR' for ok, value in live]}, "
+              f"lane 0 sent {result.lane(0).gen_frame_no} frames for {frames} pulses")
+    return scenario, check
+
+
+STALL_BUILDERS = [stall_mid_frame, stall_consecutive, stall_frame_edges, stall_spare, stall_loop, stall_swap,
+                  stall_resize, stall_restart, stall_frame_pulse, stall_idle_slot, stall_one_lane,
+                  stall_software]
+
+
 def load_case(path):
-    """Read a .case file back into a scenario and its expected G and R records."""
+    """Read a .case file back into a scenario and its expected G, V, L and R records."""
     scenario = Scenario(os.path.basename(path)[:-5], "", 0, 1)
     expected_samples = {}
     expected_reads = []
+    expected_live = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -1110,10 +1976,23 @@ def load_case(path):
                 scenario.pulses.add(int(values[0]))
             elif kind == "A":
                 scenario.writes.append((int(values[0]), int(values[1], 16), int(values[2], 16)))
+            elif kind == "L":
+                scenario.live_reads.append((int(values[0]), int(values[1], 16)))
+                expected_live.append((int(values[0]), int(values[1], 16), True, int(values[2], 16)))
+            elif kind == "LE":
+                scenario.live_reads.append((int(values[0]), int(values[1], 16)))
+                expected_live.append((int(values[0]), int(values[1], 16), False, 0))
             elif kind == "X":
                 scenario.masks[(int(values[0], 16), int(values[1]))] = int(values[2], 16)
             elif kind == "C":
                 scenario.cm_overrides[(int(values[0], 16), int(values[1]))] = int(values[2], 16)
+            elif kind == "H":
+                lane, first, count = int(values[0], 16), int(values[1]), int(values[2])
+                scenario.holds.update((lane, cycle) for cycle in range(first, first + count))
+                scenario.stall = True
+            elif kind == "V":
+                lane, first, count = int(values[0], 16), int(values[1]), int(values[2])
+                expected_samples.update(((lane, cycle), HELD_WORD) for cycle in range(first, first + count))
             elif kind == "G":
                 lane, cycle = int(values[0], 16), int(values[1])
                 frame_start, valid, ch, cm, data = (int(value, 16) for value in values[2:])
@@ -1126,12 +2005,12 @@ def load_case(path):
                 expected_reads.append((int(values[0], 16), False, 0))
             else:
                 raise ModelError(f"{path}: unknown record {kind}")
-    return scenario, expected_samples, expected_reads
+    return scenario, expected_samples, expected_reads, expected_live
 
 
 def replay_case(path):
-    """Run a case file in the model from its own records and compare every G and R record."""
-    scenario, expected_samples, expected_reads = load_case(path)
+    """Run a case file in the model from its own records and compare every G, V, L and R record."""
+    scenario, expected_samples, expected_reads, expected_live = load_case(path)
     result = simulate(scenario)
     samples = {}
     for lane, sampled in enumerate(result.samples()):
@@ -1142,14 +2021,16 @@ def replay_case(path):
         missing = sorted(set(expected_samples) ^ set(samples))
         differ = sorted(key for key in set(samples) & set(expected_samples)
                         if samples[key] != expected_samples[key])
-        raise ModelError(f"{path}: G records differ, first at {(missing + differ)[0]}")
+        raise ModelError(f"{path}: G or V records differ, first at {(missing + differ)[0]}")
+    if result.live != expected_live:
+        raise ModelError(f"{path}: L records differ")
     if result.reads != expected_reads:
         raise ModelError(f"{path}: R records differ")
-    return len(samples), len(expected_reads)
+    return len(samples), len(expected_live), len(expected_reads)
 
 
 BUILDERS = [trace_basic, gmp_edges, swap_resize, restart, errors, cm_error, dead_channel, frame_pulse,
-            every_channel]
+            every_channel] + STALL_BUILDERS
 
 
 def main():
@@ -1163,8 +2044,8 @@ def main():
     if options.replay:
         for name in sorted(os.listdir(options.output)):
             if name.endswith(".case") and (not options.names or name[:-5] in options.names):
-                samples, reads = replay_case(os.path.join(options.output, name))
-                print(f"{name}: {samples} G records and {reads} reads match the model")
+                samples, live, reads = replay_case(os.path.join(options.output, name))
+                print(f"{name}: {samples} G and V cycles, {live} live and {reads} final reads match the model")
         return
     os.makedirs(options.output, exist_ok=True)
 

@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import make_cases  # noqa: E402
 from tse_model import (  # noqa: E402
-    CHK_RATE, CHK_STAGE_CH, CTRL, ERR_BITS, ERR_BITS_CLR, GEN_RATE, GEN_STAGE_LO, GEN_STATE,
-    MASK128, RESTART, RING, RING_PTR, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP, ZERO_SEED_STATE,
-    Engine, GenContext, Lane, Loopback, gmp_step, payload_mask, prbs_expand, prbs_jump, rate_value,
+    CHK_RATE, CHK_STAGE_CH, CTRL, DEFERRED_READ_LIMIT, ERR_BITS, ERR_BITS_CLR, GEN_RATE, GEN_STAGE_LO, GEN_STATE,
+    HELD_WORD, IDLE_WORD, MASK128, RESTART, RING, RING_PTR, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP,
+    ZERO_SEED_STATE, Engine, GenContext, Lane, Loopback, gmp_step, payload_mask, prbs_expand, prbs_jump, rate_value,
     state_from_word, word_bytes, word_data,
 )
 
@@ -157,8 +157,8 @@ def test_zero_words_carry_q_plus_two():
 
 # lane generator
 
-def single_lane(frame_words, calendar, rates, seed=0x1357, chk=True):
-    engine = Engine(lanes=1)
+def single_lane(frame_words, calendar, rates, seed=0x1357, chk=True, stall=False):
+    engine = Engine(lanes=1, stall=stall)
     ctrl = (frame_words % 1024) << 16 | (2 if chk else 0) | 1
     assert engine.write(CTRL, ctrl)
     assert engine.write(0x00C, seed)
@@ -174,10 +174,12 @@ def single_lane(frame_words, calendar, rates, seed=0x1357, chk=True):
     return engine
 
 
-def run(engine, cycles, pulses, delay=2, masks=None):
+def run(engine, cycles, pulses, delay=2, masks=None, holds=None, writes=None):
     loopback = Loopback(engine, delay)
     for cycle in range(cycles):
-        loopback.run_edge(cycle, cycle in pulses, masks)
+        loopback.run_edge(cycle, cycle in pulses, masks, None, holds)
+        for addr, data in (writes or {}).get(cycle, []):
+            assert engine.write(addr, data)
     return loopback
 
 
@@ -511,3 +513,207 @@ def test_case_file_is_current(builder, tmp_path):
 @pytest.mark.parametrize("name", sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".case")))
 def test_case_file_replays(name):
     make_cases.replay_case(os.path.join(CASES, name + ".case"))
+
+
+# stall revision
+
+MIXED = [1, 1, 2, None, 3, 3, 3, 3] * 10
+MIXED_RATES = {1: (20, 250, 0x8000), 2: (10, 70, 0x1234), 3: (40, 600, 0xF000)}
+
+
+def held(cycles):
+    return {(0, cycle) for cycle in cycles}
+
+
+def words(loopback):
+    return [word for _, word in sorted(loopback.sampled[0].items())]
+
+
+def stall_run(cycles, pulses, holds=(), stall=True, frame_words=80, writes=None, masks=None):
+    engine = single_lane(frame_words, MIXED, MIXED_RATES, stall=stall)
+    loopback = run(engine, cycles, pulses, masks=masks, holds=held(holds), writes=writes)
+    return engine.lanes[0], loopback
+
+
+def test_base_ignores_hold():
+    pulses = {2, 83, 164}
+    _, plain = stall_run(300, pulses, stall=False)
+    _, holding = stall_run(300, pulses, holds=range(100, 140, 3), stall=False)
+    assert holding.sampled == plain.sampled
+
+
+def test_stall_revision_without_hold_is_the_base():
+    pulses = {2, 83, 164}
+    base_lane, base = stall_run(300, pulses, stall=False)
+    stall_lane, stall = stall_run(300, pulses)
+    assert stall.sampled == base.sampled
+    assert stall_lane.gen_trace == base_lane.gen_trace
+
+
+def test_one_hold_puts_one_held_cycle_after_the_next_edge():
+    pulses = {2, 83}
+    _, plain = stall_run(250, pulses)
+    _, holding = stall_run(250, pulses, holds=[120])
+    # sampled[c] is what the ports show after edge c - 1
+    for cycle in range(100, 122):
+        assert holding.sampled[0].get(cycle) == plain.sampled[0].get(cycle)
+    assert 122 not in holding.sampled[0]
+    assert holding.held[0] == {122}
+    for cycle in range(122, 200):
+        assert holding.sampled[0].get(cycle + 1) == plain.sampled[0].get(cycle)
+
+
+def test_consecutive_holds_put_as_many_held_cycles():
+    _, plain = stall_run(250, {2, 83})
+    _, holding = stall_run(250, {2, 83}, holds=range(120, 125))
+    assert all(cycle not in holding.sampled[0] for cycle in range(122, 127))
+    assert holding.held[0] == set(range(122, 127))
+    assert all(holding.sampled[0].get(cycle + 5) == plain.sampled[0].get(cycle) for cycle in range(122, 160))
+
+
+def test_held_cycle_takes_no_slot_and_keeps_every_word():
+    pulses = {2 + 100 * index for index in range(6)}
+    plain_lane, plain = stall_run(700, pulses)
+    lane, holding = stall_run(700, pulses, holds=list(range(150, 170)) + [250, 252, 254] + list(range(390, 398)))
+    assert words(holding) == words(plain)
+    assert lane.frame_trace == plain_lane.frame_trace
+    assert [entry["index"] for entry in lane.gen_trace] == [entry["index"] for entry in plain_lane.gen_trace]
+
+
+def test_pulse_pending_set_at_a_held_edge():
+    lane, _ = stall_run(200, {2, 100}, holds=[100])
+    assert lane.frame_trace[-1] == 102
+
+
+def test_held_start_edge_delays_the_frame():
+    lane, _ = stall_run(200, {2, 100}, holds=[101, 102])
+    assert lane.frame_trace[-1] == 104
+    assert not lane.status() & STATUS_PULSE_OVERRUN
+
+
+def test_pulse_at_a_held_start_edge_is_dropped():
+    plain, _ = stall_run(400, {2, 100, 101})
+    assert plain.frame_trace == [4, 102, 182]
+    assert not plain.status() & STATUS_PULSE_OVERRUN
+    lane, _ = stall_run(400, {2, 100, 101}, holds=[101])
+    assert lane.frame_trace == [4, 103]
+    assert lane.status() & STATUS_PULSE_OVERRUN
+
+
+def test_holds_beyond_the_spare_cycles():
+    # frames of 80 words and one spare cycle: two holds make the next frame one edge late
+    pulses = {2 + 81 * index for index in range(5)}
+    plain, _ = stall_run(500, pulses)
+    lane, _ = stall_run(500, pulses, holds=[100, 130])
+    late = [edge - base for edge, base in zip(lane.frame_trace, plain.frame_trace)]
+    assert late == [0, 0, 1, 0, 0]
+
+
+def test_hold_longer_than_a_period_drops_a_pulse():
+    pulses = {2 + 81 * index for index in range(6)}
+    plain, _ = stall_run(700, pulses)
+    lane, _ = stall_run(700, pulses, holds=range(100, 190))
+    assert lane.gen_frame_no == plain.gen_frame_no - 1
+    assert lane.status() & STATUS_PULSE_OVERRUN
+
+
+def restart_run(holds, writes):
+    pulses = {2 + 100 * index for index in range(5)}
+    lane, _ = stall_run(520, pulses, holds=holds, writes=writes)
+    return [entry["frame"] for entry in lane.gen_trace if entry["restart"] and entry["channel"] == 3]
+
+
+def test_restart_while_the_first_word_waits_in_g0():
+    # Channel 3's first word of frame 4 is issued at edge 308 and held in G0 at edges 309 to 312.
+    assert restart_run([], {310: [(RESTART, 0x103)]}) == [2, 5]
+    assert restart_run(range(308, 312), {310: [(RESTART, 0x103)]}) == [2, 4]
+    assert restart_run(range(308, 312), {312: [(RESTART, 0x103)]}) == [2, 4]
+    assert restart_run(range(308, 312), {313: [(RESTART, 0x103)]}) == [2, 5]
+
+
+def test_restart_requests_merge_while_the_word_waits():
+    writes = {250: [(RESTART, 0x103)], 310: [(RESTART, 0x103)]}
+    assert restart_run([], writes) == [2, 4, 5]
+    assert restart_run(range(308, 312), writes) == [2, 4]
+
+
+def test_checker_counts_held_cycles_in_word_position():
+    # held edges inside frame 4 move word 60 back, held edges before its start do not
+    pulses = {2 + 100 * index for index in range(5)}
+    for holds, position in (([320, 321], 62), ([300, 301], 60)):
+        lane, _ = stall_run(520, pulses, holds=holds)
+        entry = [entry for entry in lane.gen_trace if entry["frame"] == 4 and entry["index"] == 60][0]
+        mask = {(0, entry["out_edge"] + 1 + 2): 1 << 127}
+        lane, _ = stall_run(520, pulses, holds=holds, masks=mask)
+        assert lane.ring_ptr == 1
+        assert (lane.ring[0] >> 16) & 0x3FF == position
+
+
+def test_core_reset_clears_the_hold_register():
+    lane = Lane(0, stall=True)
+    lane.step(0, 0, IDLE_WORD, hold=1)
+    assert lane.hold_register == 1
+    lane.reset()
+    assert lane.hold_register == 0
+
+
+
+def test_held_cycle_leaves_data_channel_and_cm_undefined():
+    lane = Lane(0, stall=True)
+    assert lane.step(0, 0, IDLE_WORD, hold=1) == IDLE_WORD
+    assert lane.step(1, 0, IDLE_WORD) == HELD_WORD
+    data, ch, valid, frame_start, cm = HELD_WORD
+    assert (valid, frame_start) == (0, 0) and data is None and ch is None and cm is None
+
+
+def test_held_cycles_loop_back_as_idle_words():
+    lane, holding = stall_run(250, {2, 83}, holds=range(120, 125))
+    assert all(holding.gen_sample(0, cycle) == IDLE_WORD for cycle in range(122, 127))
+    assert lane.chk_trace and all(entry["edge"] not in range(124, 129) for entry in lane.chk_trace)
+
+
+def test_generator_memory_accesses_wait_at_held_edges():
+    lane = Lane(0, stall=True)
+    lane.hold_register = 1
+    assert lane.waits(GEN_RATE + 8 * 5 + 4, True) and not lane.waits(GEN_RATE + 8 * 5, True)
+    assert lane.waits(GEN_RATE + 8 * 5, False) and lane.waits(GEN_STATE + 8 * 5, False)
+    assert not lane.waits(GEN_STATE + 8 * 5 + 4, False) and not lane.waits(CHK_RATE + 8 * 5 + 4, True)
+    assert not lane.waits(CTRL, True) and not lane.waits(STATUS, False)
+    lane.hold_register = 0
+    assert not lane.waits(GEN_RATE + 8 * 5 + 4, True)
+    assert not Lane(0).waits(GEN_RATE + 8 * 5 + 4, True)
+
+
+def held_scenario(hold):
+    scenario = make_cases.Scenario("held_read", "", 1, 2)
+    scenario.stall = True
+    calendar = [3 if slot < 4 else None for slot in range(80)]
+    scenario.program_lane(0, 80, calendar, {3: (60, 0x4000)}, seed=0x777)
+    scenario.pulse_train(2, 100, 3)
+    scenario.traffic = 2 + 2 * 100 + 2 + 80 + 8 + 2 + make_cases.SETTLE + 20 + hold
+    make_cases.hold_edges(scenario, 0, 120, hold)
+    scenario.read_at(130, 0, GEN_STATE + 8 * 3)
+    return scenario
+
+
+def test_deferred_read_is_served_after_the_hold():
+    result = make_cases.simulate(held_scenario(200))
+    plain = make_cases.simulate(make_cases.without_holds(held_scenario(200)))
+    assert [(ok, value) for _, _, ok, value in result.live] == [(ok, value) for _, _, ok, value in plain.live]
+    assert result.live[0][2]
+
+
+def test_deferred_read_ends_with_an_error_after_its_limit():
+    result = make_cases.simulate(held_scenario(DEFERRED_READ_LIMIT + 200))
+    assert result.live == [(130, GEN_STATE + 8 * 3, False, 0)]
+
+
+def test_case_file_keeps_held_cycles_and_live_reads(tmp_path):
+    scenario = held_scenario(200)
+    result = make_cases.simulate(scenario)
+    path, _, _ = make_cases.write_case(scenario, result, str(tmp_path))
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert "H 0 119 200" in lines and "V 0 121 200" in lines
+    assert any(line.startswith("L 130 1018 ") for line in lines)
+    make_cases.replay_case(path)

@@ -20,6 +20,7 @@ CHK_UPDATE_DELAY = 6
 CHK_RING_DELAY = 8
 SYNC_ENTER_RUN = 4
 SYNC_LOSE_RUN = 8
+DEFERRED_READ_LIMIT = 1024
 
 LANES = 3
 SCAN_CHAINS = 2 * LANES + 2
@@ -213,6 +214,9 @@ class ChkContext:
 
 IDLE_WORD = (0, 0, 0, 0, 0)
 
+# A held cycle drives gen_valid and gen_frame_start low and leaves gen_data, gen_channel and gen_cm undefined.
+HELD_WORD = (None, None, 0, 0, None)
+
 
 class Lane:
     """One lane at its ports, stepped once for every rising edge of clk.
@@ -221,10 +225,15 @@ class Lane:
     and the checker inputs sampled at the edge, and returns the generator
     outputs that the G6 registers hold after the edge.  Register writes that
     execute at an edge are applied after step() of that edge.
+
+    With stall set the lane is the stall revision: hold is mux_hold of the
+    lane sampled at the edge, and a high sample holds the generator at the
+    next edge, which returns HELD_WORD.  The base revision ignores hold.
     """
 
-    def __init__(self, index, chk_fill=None):
+    def __init__(self, index, chk_fill=None, stall=False):
         self.index = index
+        self.stall = stall
         self.gen_rate = [None] * CHANNELS
         self.chk_rate = [None] * CHANNELS
         self.gen_state = [None] * CHANNELS
@@ -241,6 +250,7 @@ class Lane:
                                                 generator.getrandbits(1), generator.getrandbits(1))
 
         self.gen_trace = []
+        self.frame_trace = []
         self.chk_trace = []
         self.sync_trace = []
         self.reset()
@@ -281,6 +291,11 @@ class Lane:
         self.restart_flag = [True] * CHANNELS
         self.cold_flag = [True] * CHANNELS
         self.gen_out = {}
+        self.gen_out_trace = {}
+        self.hold_register = 0
+        self.gen_tick = 0
+        self.g0_word = None
+        self.g0_held = False
 
         self.chk_active = False
         self.chk_frame_no = 0
@@ -330,19 +345,72 @@ class Lane:
 
     # one clock edge
 
-    def step(self, edge, frame_pulse, chk_word):
+    def step(self, edge, frame_pulse, chk_word, hold=0):
         self.edge = edge
-        self._gen_edge(edge, frame_pulse)
+        held = self.hold_register
+        self.hold_register = 1 if self.stall and hold else 0
+        if held:
+            self._gen_held_edge(frame_pulse)
+            output = HELD_WORD
+        else:
+            # The generator counts only the edges that are not held.
+            tick = self.gen_tick if self.stall else edge
+            self._gen_edge(tick, frame_pulse)
+            self.gen_tick += 1
+            output = self.gen_out.pop(tick, IDLE_WORD)
+            entry = self.gen_out_trace.pop(tick, None)
+            if entry is not None:
+                entry["out_edge"] = edge
         self._chk_edge(edge, chk_word)
-        return self.gen_out.pop(edge, IDLE_WORD)
+        return output
+
+    def waits(self, offset, write):
+        """True when an access to the generator memories waits for an edge that is not held."""
+        if not (self.stall and self.hold_register):
+            return False
+        rate = GEN_RATE <= offset < GEN_RATE + 8 * CHANNELS
+        if write:
+            return bool(rate and offset & 4)
+        return bool((rate or GEN_STATE <= offset < GEN_STATE + 8 * CHANNELS) and not offset & 4)
 
     def busy(self):
         return bool(self.in_frame or (self.pending and self.gen_enable) or self.gen_out or self.chk_loop
                     or self.chk_update or self.chk_ring)
 
+    # held edge of the stall revision
+
+    def _gen_held_edge(self, frame_pulse):
+        if frame_pulse:
+            if self.pending:
+                self.sticky |= STATUS_PULSE_OVERRUN
+            self.pending = True
+        if self.g0_word is not None:
+            self.g0_held = True
+            self._late_restart()
+
+    def _late_restart(self):
+        # A first word takes its restart flag when it leaves G0, so a request made while it waits there counts.
+        word = self.g0_word
+        ch = word["channel"]
+        if not self.restart_flag[ch]:
+            return
+        if word["restart"]:
+            self.restart_flag[ch] = False
+            return
+        assert self.gen_trace[-1] is word["trace"]
+        self.gen_trace.pop()
+        self.gen_state[ch] = word["context"]
+        self.first_seen.discard(ch)
+        self._gen_issue(word["edge"], word["tick"], word["index"])
+
     # generator frame control (G0)
 
-    def _gen_edge(self, edge, frame_pulse):
+    def _gen_edge(self, tick, frame_pulse):
+        if self.g0_word is not None:
+            if self.g0_held:
+                self._late_restart()
+            self.g0_word = None
+            self.g0_held = False
         start = False
         issue = None
         if self.in_frame:
@@ -367,10 +435,11 @@ class Lane:
         if start:
             self._gen_frame_start()
         if issue is not None:
-            self._gen_issue(edge, issue)
+            self._gen_issue(self.edge, tick, issue)
 
     def _gen_frame_start(self):
         self.gen_frame_no = (self.gen_frame_no + 1) & MASK16
+        self.frame_trace.append(self.edge)
         self.first_seen = set()
 
         # staged rate done at the start of frame f + 2
@@ -406,12 +475,12 @@ class Lane:
             raise ModelError(f"lane {self.index}: generator rate of channel {ch} never written")
         return Rate(stored)
 
-    def _gen_issue(self, edge, index):
+    def _gen_issue(self, edge, tick, index):
         slot = index % SLOTS
         valid, ch = self.active_cal[slot]
         frame_start = 1 if index == 0 else 0
         if not valid:
-            self.gen_out[edge + GEN_LATENCY] = (0, 0, 0, frame_start, 0)
+            self.gen_out[tick + GEN_LATENCY] = (0, 0, 0, frame_start, 0)
             return
         if ch is None:
             raise ModelError(f"lane {self.index}: calendar slot {slot} valid with no channel")
@@ -420,6 +489,7 @@ class Lane:
         first = ch not in self.first_seen
         self.first_seen.add(ch)
         context = self.gen_state[ch]
+        stored_context = context
         restart = False
 
         # frame update at the channel's first word
@@ -457,12 +527,17 @@ class Lane:
         self.gen_state[ch] = context
         cm = (rate.cm_base + context.d_next) & MASK16
 
-        self.gen_trace.append({
-            "edge": edge, "frame": self.gen_frame_no, "index": index, "channel": ch,
+        entry = {
+            "edge": edge, "tick": tick, "frame": self.gen_frame_no, "index": index, "channel": ch,
             "first": first, "restart": restart, "bytes": nbytes, "d": context.d,
             "cm": cm, "start_state": start_state, "rate_error": rate_error,
-        })
-        self.gen_out[edge + GEN_LATENCY] = (data, ch, 1, frame_start, cm)
+        }
+        self.gen_trace.append(entry)
+        self.gen_out[tick + GEN_LATENCY] = (data, ch, 1, frame_start, cm)
+        self.gen_out_trace[tick + GEN_LATENCY] = entry
+        if self.stall and first:
+            self.g0_word = {"edge": edge, "tick": tick, "index": index, "channel": ch,
+                            "restart": restart, "context": stored_context, "trace": entry}
 
     # checker input (C0), loop (C3), sync update (C5) and ring write
 
@@ -765,8 +840,8 @@ class Lane:
 class Engine:
     """The lanes of canopy_tse behind the APB address map."""
 
-    def __init__(self, lanes=LANES, chk_fill=None):
-        self.lanes = [Lane(index, None if chk_fill is None else chk_fill * 16 + index)
+    def __init__(self, lanes=LANES, chk_fill=None, stall=False):
+        self.lanes = [Lane(index, None if chk_fill is None else chk_fill * 16 + index, stall)
                       for index in range(lanes)]
         self.scratch = 0
 
@@ -783,6 +858,12 @@ class Engine:
         if lane >= len(self.lanes):
             return False
         return self.lanes[lane].write(offset, data)
+
+    def waits(self, address, write):
+        lane = address // LANE_WINDOW
+        if address & 3 or lane >= len(self.lanes):
+            return False
+        return self.lanes[lane].waits(address % LANE_WINDOW, write)
 
     def read(self, address):
         if address & 3:
@@ -802,7 +883,9 @@ class Loopback:
     """The testbench's view: loopback, chk_cm table, masks and overrides around an Engine.
 
     Cycle numbers are traffic edges.  A word sampled at edge c is what the
-    lane returned from step() at edge c - 1.
+    lane returned from step() at edge c - 1.  sampled holds the words that
+    are not idle, and held the cycles that show a held cycle, which loop
+    back as idle words.
     """
 
     def __init__(self, engine, delay):
@@ -812,6 +895,7 @@ class Loopback:
         self.delay = delay
         lanes = len(engine.lanes)
         self.sampled = [dict() for _ in range(lanes)]
+        self.held = [set() for _ in range(lanes)]
         self.cm_seen = [[0] * CHANNELS for _ in range(lanes)]
         self.cm_prev = [[0] * CHANNELS for _ in range(lanes)]
         self.pulse_register = 0
@@ -819,7 +903,7 @@ class Loopback:
     def gen_sample(self, lane, cycle):
         return self.sampled[lane].get(cycle, IDLE_WORD)
 
-    def run_edge(self, cycle, pulse, masks=None, cm_overrides=None):
+    def run_edge(self, cycle, pulse, masks=None, cm_overrides=None, holds=None):
         lane_pulse = self.pulse_register
         self.pulse_register = 1 if pulse else 0
         for index, lane in enumerate(self.engine.lanes):
@@ -834,6 +918,9 @@ class Loopback:
                 data ^= masks.get((index, cycle), 0)
             if cm_overrides and (index, cycle) in cm_overrides:
                 chk_cm = cm_overrides[(index, cycle)]
-            output = lane.step(cycle, lane_pulse, (data, ch, valid, frame_start, chk_cm))
-            if output != IDLE_WORD:
+            hold = 1 if holds and (index, cycle) in holds else 0
+            output = lane.step(cycle, lane_pulse, (data, ch, valid, frame_start, chk_cm), hold)
+            if output == HELD_WORD:
+                self.held[index].add(cycle + 1)
+            elif output != IDLE_WORD:
                 self.sampled[index][cycle + 1] = output
