@@ -82,7 +82,11 @@ flow run that covers the finding.
        ``rate_rd_en``, ``state_rd_en`` and the G0 advance term
        ``g0_advance``. The memory model holds read data while the read is
        not enabled, and every gate enable is forced on in reset.
-     - the hold ECO's own runs; in the base, the reset runs show that gated
+     - stall revision: ``case=stall_mid_frame``, ``stall_consecutive``,
+       ``stall_frame_edges``, ``stall_spare``, ``stall_loop``,
+       ``stall_swap``, ``stall_resize``, ``stall_restart``,
+       ``stall_frame_pulse``, ``stall_idle_slot``, ``stall_one_lane`` and
+       ``stall_software``; in the base, the reset runs show that gated
        registers reset
    * - R8
      - A lane band is 36.25 um tall and the ring macro 42 um, so four rings
