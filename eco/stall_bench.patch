@@ -1,0 +1,256 @@
+--- a/design.json
++++ b/design.json
+@@ -53,25 +53,26 @@
+     "files": [
+       "tb/canopy_tse_tb.sv"
+     ],
+-    "inc": [],
++    "inc": [
++      "tb"
++    ],
+     "data": [
+       "tests/cases",
+       "tb/err_carry.hex"
+     ],
+     "timescale": "1ns/1ps",
+     "plusargs": [
+-      "+test=workload",
++      "+test=workload +revision=stall",
+       "+test=resets +verilator+rand+reset+2",
+       "+test=apb,err_carry +regfile_preload=u_counters:tb/err_carry.hex",
+-      "+case=cm_error",
+-      "+case=dead_channel",
++      "+case=trace_basic",
+       "+case=every_channel",
+-      "+case=errors",
+-      "+case=frame_pulse",
+-      "+case=gmp_edges",
+-      "+case=restart",
+-      "+case=swap_resize",
+-      "+case=trace_basic"
++      "+case=cm_error,dead_channel,frame_pulse,gmp_edges",
++      "+case=errors,restart,swap_resize",
++      "+case=stall_mid_frame,stall_consecutive,stall_frame_edges",
++      "+case=stall_spare,stall_loop",
++      "+case=stall_swap,stall_resize,stall_restart",
++      "+case=stall_frame_pulse,stall_idle_slot,stall_one_lane,stall_software"
+     ]
+   },
+   "spec": "doc/plan.rst",
+--- a/tb/canopy_tse_tb.sv
++++ b/tb/canopy_tse_tb.sv
+@@ -683,7 +683,7 @@
+       if (case_expect.exists(key))
+         expected = case_expect[key];
+       seen = {s_start[lane], s_valid[lane], s_channel[lane], s_cm[lane], s_data[lane]};
+-      if (seen !== expected) begin
++      if ((seen & case_compared(key)) !== expected) begin
+         errors = errors + 1;
+         $display("ERROR: case %s, lane %0d, traffic edge %0d: gen outputs differ", case_name, lane, t);
+         $display("  got      fs %b valid %b channel %h cm %h data %h", seen[152], seen[151], seen[150:144], seen[143:128], seen[127:0]);
+@@ -748,6 +748,8 @@
+       first_pulse_edge = edge_no;
+     if (random_hold)
+       mux_hold = $urandom;
++    else if (case_mode)
++      mux_hold = case_hold_at(t);
+ 
+     slot = edge_no % 256;
+     read_slot = (edge_no - loop_delay + 256) % 256;
+@@ -1278,7 +1280,7 @@
+     int latency;
+     $display("workload: programming %0d lanes", LANES);
+     make_plan();
+-    random_hold = 1'b1;
++    random_hold = !stall_revision();
+     start_traffic(1'b1);
+     enable_checkers();
+ 
+@@ -2382,6 +2384,8 @@
+         count = $sscanf(line, "%s %h %d %h", tag, lane, cycle, cm);
+         case_cm[longint'(lane) * 64'h1_0000_0000 + cycle] = cm[15:0];
+       end
++      else if (tag == "H" || tag == "V" || tag == "L" || tag == "LE")
++        read_stall_record(tag, line, path);
+       else if (tag == "G") begin
+         count = $sscanf(line, "%s %h %d %h %h %h %h %h", tag, lane, cycle, fs, valid, channel, cm, wide);
+         if (count != 8)
+@@ -2440,6 +2444,8 @@
+     end
+   endtask
+ 
++  `include "canopy_tse_stall.svh"
++
+   initial begin
+     for (int lane = 0; lane < LANES; lane++) begin
+       model_reset_lane(lane);
+@@ -2473,7 +2479,7 @@
+ 
+     initial_reset();
+     if (case_mode)
+-      run_case();
++      run_cases();
+     else begin
+       // +test= may list several tests, run in turn
+       string name;
+--- /dev/null
++++ b/tb/canopy_tse_stall.svh
+@@ -0,0 +1,158 @@
++// Canopy-TSE stall revision cases
++
++  // held samples and held output cycles of the running case, by lane and traffic edge
++  bit case_hold[longint];
++  bit case_held[longint];
++
++  // reads during traffic
++  typedef struct {
++    int cycle;
++    logic [15:0] addr;
++    logic [31:0] data;
++    bit error;
++  } live_read_t;
++
++  live_read_t case_reads[$];
++
++  // the DUT is the stall revision, which acts on mux_hold
++  function automatic bit stall_revision();
++    return $test$plusargs("revision=stall");
++  endfunction
++
++  // H lane first count: mux_hold of the lane is high at count traffic edges from first
++  // V lane first count: the lane shows held cycles there, with gen_valid and gen_frame_start low
++  // L cycle addr data: a read at that traffic edge returns data; LE cycle addr: it ends with PSLVERR
++  task automatic read_stall_record(input string tag, input string line, input string path);
++    int lane;
++    int first;
++    int count;
++    longint key;
++    logic [31:0] addr;
++    live_read_t item;
++    if (tag == "L" || tag == "LE") begin
++      item.data = '0;
++      item.error = (tag == "LE");
++      if (tag == "L")
++        count = $sscanf(line, "%s %d %h %h", tag, item.cycle, addr, item.data);
++      else
++        count = $sscanf(line, "%s %d %h", tag, item.cycle, addr) + 1;
++      if (count != 4 || item.cycle < 0) begin
++        fail($sformatf("%s: bad %s record: %s", path, tag, line));
++        return;
++      end
++      item.addr = addr[15:0];
++      case_reads.push_back(item);
++      return;
++    end
++    if ($sscanf(line, "%s %h %d %d", tag, lane, first, count) != 4 || lane >= LANES || first < 0 || count < 1) begin
++      fail($sformatf("%s: bad %s record: %s", path, tag, line));
++      return;
++    end
++    for (int cycle = first; cycle < first + count; cycle++) begin
++      key = longint'(lane) * 64'h1_0000_0000 + cycle;
++      if (tag == "H")
++        case_hold[key] = 1'b1;
++      else
++        case_held[key] = 1'b1;
++    end
++  endtask
++
++  // outputs compared at a traffic edge
++  // The multiplexer ignores gen_data, gen_channel and gen_cm in a held cycle, so only gen_frame_start and gen_valid count there.
++  function automatic logic [152:0] case_compared(input longint key);
++    if (case_held.exists(key))
++      return {2'b11, 151'd0};
++    return '1;
++  endfunction
++
++  // mux_hold to drive before traffic edge t
++  function automatic logic [LANES-1:0] case_hold_at(input int t);
++    logic [LANES-1:0] hold;
++    hold = '0;
++    if (traffic_on && t >= 0 && t < case_cycles)
++      for (int lane = 0; lane < LANES; lane++)
++        hold[lane] = case_hold.exists(longint'(lane) * 64'h1_0000_0000 + t);
++    return hold;
++  endfunction
++
++  function automatic bit is_stall_case(input string name);
++    return name.len() > 6 && name.substr(0, 5) == "stall_";
++  endfunction
++
++  // both resets between two cases, so that each starts as the model does
++  task automatic next_case();
++    traffic_on = 1'b0;
++    case_checking = 1'b0;
++    case_expect.delete();
++    case_mask.delete();
++    case_cm.delete();
++    case_pulse.delete();
++    case_hold.delete();
++    case_held.delete();
++    case_reads.delete();
++    effects.delete();
++    for (int lane = 0; lane < LANES; lane++) begin
++      recv_frames[lane] = 0;
++      for (int c = 0; c < CHANNELS; c++) begin
++        cm_seen[lane][c] = '0;
++        cm_prev[lane][c] = '0;
++      end
++    end
++    wait_clk(8);
++    pulse_reset(1'b1, 1'b1, 64, 4);
++    wait_pclk(3);
++    wait_core_ready();
++    wait_clk(140);
++  endtask
++
++  // issue the reads of the L and LE records, each at its traffic edge
++  // The case spaces them from the live writes, so that one APB transfer runs at a time.
++  task automatic run_live_reads();
++    logic [31:0] rdata;
++    bit slverr;
++    bit completed;
++    int issued;
++    wait (case_checking);
++    foreach (case_reads[i]) begin
++      wait (clk_edges >= traffic_base + case_reads[i].cycle);
++      issued = clk_edges;
++      apb_transfer(1'b0, case_reads[i].addr, '0, rdata, slverr, completed);
++      if (!completed || slverr != case_reads[i].error || (!slverr && rdata !== case_reads[i].data))
++        fail($sformatf("read at %h, traffic edge %0d: got %h with PSLVERR %b, expected %h with PSLVERR %b",
++                       case_reads[i].addr, case_reads[i].cycle, rdata, slverr, case_reads[i].data, case_reads[i].error));
++      else
++        $display("case %s: read at %h, traffic edge %0d, answered after %0d clk edges", case_name,
++                 case_reads[i].addr, case_reads[i].cycle, clk_edges - issued);
++    end
++  endtask
++
++  // run the cases that +case= names, one or several separated by commas
++  task automatic run_cases();
++    string names[$];
++    string list;
++    int from;
++    list = case_name;
++    from = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list[i] == ",") begin
++        if (i > from)
++          names.push_back(list.substr(from, i - 1));
++        from = i + 1;
++      end
++    foreach (names[i]) begin
++      if (i > 0)
++        next_case();
++      case_name = names[i];
++      // The bench's own generator model knows no hold, so it is off in a stall case, whose records check every word.
++      scoreboard_on = !is_stall_case(case_name);
++      fork
++        run_live_reads();
++      join_none
++      run_case();
++      if (errors > 0)
++        break;
++    end
++    scoreboard_on = 1'b1;
++    if (names.size() > 1)
++      $display("%0d cases run", names.size());
++  endtask
