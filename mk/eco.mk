@@ -13,6 +13,11 @@ ECO_COPIED := rtl tb tests design.json
 eco_src eco_synth eco eco_equiv eco_check: override private BUILD = $(ECO_BUILD)
 eco_src eco_synth eco eco_equiv eco_check: private DESIGN_JSON = $(ECO_SRC)/design.json
 
+# Take the RTL from the patched copy
+# A make called from another make gets the base's exported list in its environment, so the list is set here.
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
+eco_src eco_synth eco eco_equiv eco_check: override private RTL_FILES = $(ECO_RTL_FILES)
+
 # Copy and patch the sources
 eco_src:
 	@test -n "$(ECO_PATCHES)" || { echo "eco sources: no patch in eco/"; exit 1; }
