@@ -69,3 +69,33 @@ figure was not read.
      - 0 router markers
      - 13,966 (cells), 6,320 (macros)
      - ``signoff_second.rst``
+   * - signoff_third
+     - ``f40f8a3``
+     - whole sign-off, FAIL (bench resets run, reset port buffers)
+     - +21.4
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router markers
+     - 13,577 (cells), 6,320 (macros)
+     - ``signoff_third.rst``
+   * - hold_repair
+     - ``b76bd4a``
+     - routing, sign-off slack and electrical only
+     - +11.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 router markers
+     - not read
+     - ``hold_repair.rst``
+   * - signoff_final
+     - ``1cf7fa8``
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +11.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 router markers
+     - 13,582 (cells), 6,320 (macros)
+     - ``signoff_final.rst``
