@@ -40,6 +40,13 @@ modes = ["func"]
 input_ns = [0.0, 0.34]
 output_ns = [0.0, 0.3]
 
+# The stall revision reads the multiplexer hold, so it needs its budget in func too: the multiplexer's own
+# output budget, as the SDC gives it.
+[[timing.port]]
+name = ["mux_hold*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
 # In shift every port keeps the budget that it has in func.
 [[timing.port]]
 name = ["gen_*"]
