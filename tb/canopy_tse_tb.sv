@@ -608,6 +608,16 @@ module canopy_tse_tb;
   bit inject_armed[LANES];
   int inject_channel[LANES];
   int expect_err_bits[LANES][CHANNELS];
+
+  // Bursts of errored words. The first word is taken at frame word burst_start, and each of the
+  // burst_left words after it exactly the next gap of the list after the word before, at edge
+  // burst_next. Every lane reads the one gap list, because Verilator shares the queues of an
+  // array of queues.
+  int burst_gap_list[5] = '{1, 2, 3, 4, 5};
+  int burst_left[LANES];
+  int burst_start[LANES];
+  int burst_next[LANES];
+
   typedef struct {
     int lane;
     logic [63:0] entry;
@@ -799,9 +809,21 @@ module canopy_tse_tb;
           if (case_cm.exists(key))
             cm = case_cm[key];
         end
-        else if (inject_armed[lane] && line_valid[lane][read_slot] === 1'b1
-                 && line_channel[lane][read_slot] == inject_channel[lane] && line_bytes[lane][read_slot] >= 2) begin
-          inject_error(lane, read_slot, data);
+        else if (burst_next[lane] > 0 && edge_no == burst_next[lane]) begin
+          if (line_valid[lane][read_slot] === 1'b1 && line_channel[lane][read_slot] == inject_channel[lane]
+              && line_bytes[lane][read_slot] >= 2)
+            inject_error(lane, read_slot, edge_no, data);
+          else begin
+            fail($sformatf("lane %0d: no word of channel %0d for the burst at edge %0d", lane, inject_channel[lane], edge_no));
+            burst_left[lane] = 0;
+            burst_next[lane] = 0;
+            inject_armed[lane] = 1'b0;
+          end
+        end
+        else if (inject_armed[lane] && burst_next[lane] == 0 && line_valid[lane][read_slot] === 1'b1
+                 && line_channel[lane][read_slot] == inject_channel[lane] && line_bytes[lane][read_slot] >= 2
+                 && (burst_left[lane] == 0 || line_pos[lane][read_slot] == burst_start[lane])) begin
+          inject_error(lane, read_slot, edge_no, data);
         end
         chk_data[128*lane +: 128] = data;
         chk_channel[7*lane +: 7] = line_channel[lane][read_slot];
@@ -813,7 +835,7 @@ module canopy_tse_tb;
   end
 
   // flip a few payload bits of one looped-back word and book the event
-  task automatic inject_error(input int lane, input int read_slot, inout logic [127:0] data);
+  task automatic inject_error(input int lane, input int read_slot, input int edge_no, inout logic [127:0] data);
     int bytes;
     int flips;
     int position;
@@ -830,7 +852,16 @@ module canopy_tse_tb;
       end
     end
     data = data ^ mask;
-    inject_armed[lane] = 1'b0;
+
+    // keep a burst armed until its last word
+    if (burst_left[lane] > 0) begin
+      burst_next[lane] = edge_no + burst_gap_list[$size(burst_gap_list) - burst_left[lane]];
+      burst_left[lane]--;
+    end
+    else begin
+      burst_next[lane] = 0;
+      inject_armed[lane] = 1'b0;
+    end
     expect_err_bits[lane][inject_channel[lane]] += flips;
     booked.lane = lane;
     booked.entry = {32'd0, 6'd0, 10'(line_pos[lane][read_slot]), 1'b0, 7'(inject_channel[lane]), 8'(flips)};
@@ -1927,6 +1958,18 @@ module canopy_tse_tb;
     $fclose(fd);
   endtask
 
+  // bursts of err_carry, by the bit that their first word carries into
+  int burst_carries[2] = '{53, 63};
+
+  // bit that the next count carries into, 64 where it wraps
+  function automatic int carry_bit(input logic [63:0] value);
+    int b;
+    b = 0;
+    while (b < 64 && value[b] === 1'b1)
+      b++;
+    return b;
+  endfunction
+
   // carries of the 64-bit error counters, from entries preloaded a few counts below them
   task automatic run_err_carry();
     logic [63:0] entry;
@@ -1936,6 +1979,11 @@ module canopy_tse_tb;
     int next[LANES];
     int c;
     bit waiting;
+    bit burst_on[LANES][CHANNELS];
+    int burst_slot[LANES][CHANNELS];
+    int slot;
+    bit fits;
+    bit found;
     if (preload_channels.size() == 0) begin
       fail("err_carry needs +regfile_preload");
       return;
@@ -1958,7 +2006,8 @@ module canopy_tse_tb;
       end
 
     // Push each preloaded plan channel of a lane up by at least 8 errored bits, one word at a time
-    // and never on two words in a row, so that the channels stay in sync.
+    // or in one burst. A burst has at most two errored words in a row, so that the channels stay in
+    // sync.
     make_plan();
     start_traffic(1'b1);
     enable_checkers();
@@ -1974,6 +2023,39 @@ module canopy_tse_tb;
       if (target_count[lane] == 0)
         fail($sformatf("lane %0d: no preloaded entry belongs to a plan channel", lane));
     end
+
+    // Place a burst on the entries one count below a carry into bit 53 or 63. Its first word makes
+    // the carry, and the words after it come 1, 2, 3, 4 and 5 cycles after the one before, so that
+    // each reads the entry from another in-flight stage or from the memory just written.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < CHANNELS; k++)
+        burst_on[lane][k] = 1'b0;
+      foreach (burst_carries[b]) begin
+        found = 1'b0;
+        for (int t = 0; t < target_count[lane] && !found; t++) begin
+          c = targets[lane][t];
+          if (carry_bit(err_base[lane][c]) != burst_carries[b])
+            continue;
+          for (int start = 0; start < SLOTS && !found; start++) begin
+            slot = start;
+            fits = plan_calendar[lane][slot] == {1'b1, 7'(c)};
+            foreach (burst_gap_list[g]) begin
+              slot = (slot + burst_gap_list[g]) % SLOTS;
+              fits = fits && plan_calendar[lane][slot] == {1'b1, 7'(c)};
+            end
+            if (fits) begin
+              burst_on[lane][c] = 1'b1;
+              burst_slot[lane][c] = start;
+              found = 1'b1;
+            end
+          end
+        end
+        if (!found)
+          fail($sformatf("lane %0d: no preloaded entry one count below a carry into bit %0d has the slots of a burst",
+                         lane, burst_carries[b]));
+      end
+    end
+
     wait (clk_edges > traffic_base + 6 * frame_words);
     $display("err_carry: injecting errored words");
     do begin
@@ -1988,6 +2070,12 @@ module canopy_tse_tb;
           next[lane] = (next[lane] + 1) % target_count[lane];
           if (expect_err_bits[lane][c] < 8) begin
             inject_channel[lane] = c;
+            if (burst_on[lane][c] && expect_err_bits[lane][c] == 0) begin
+              $display("err_carry: lane %0d channel %0d: burst from slot %0d across the carry into bit %0d",
+                       lane, c, burst_slot[lane][c], carry_bit(err_base[lane][c]));
+              burst_start[lane] = burst_slot[lane][c];
+              burst_left[lane] = $size(burst_gap_list);
+            end
             inject_armed[lane] = 1'b1;
             waiting = 1'b1;
             break;
@@ -2015,6 +2103,8 @@ module canopy_tse_tb;
           $display("err_carry: lane %0d channel %0d: %h + %0d = %h", lane, c, err_base[lane][c], expect_err_bits[lane][c], entry);
           if (((err_base[lane][c] ^ expected) >> 3) == 0)
             fail($sformatf("lane %0d channel %0d: %0d errored bits did not reach a carry", lane, c, expect_err_bits[lane][c]));
+          if (burst_on[lane][c] && ((err_base[lane][c] ^ expected) >> carry_bit(err_base[lane][c])) != 1)
+            fail($sformatf("lane %0d channel %0d: the burst did not carry into bit %0d", lane, c, carry_bit(err_base[lane][c])));
         end
       end
 
