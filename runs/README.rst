@@ -99,3 +99,13 @@ figure was not read.
      - 0 router markers
      - 13,582 (cells), 6,320 (macros)
      - ``signoff_final.rst``
+   * - eco
+     - ``231c8b3``
+     - stall revision, whole sign-off, FAIL (sdc: mux_hold budget), then sdc alone PASS on ``c99c0e3``
+     - +15.8
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,633 (cells), 6,320 (macros)
+     - ``eco.rst``
