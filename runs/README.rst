@@ -109,3 +109,13 @@ figure was not read.
      - 0 router markers
      - 13,633 (cells), 6,320 (macros)
      - ``eco.rst``
+   * - signoff_both
+     - ``d3b01a9``
+     - both revisions, whole ``make signoff`` from a clean clone, record compared, SIGNOFF PASS for each
+     - +11.6 (base), +15.8 (stall)
+     - 0
+     - +7.3, +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,582 and 13,633 (cells), 6,320 (macros)
+     - ``signoff_both.rst``
