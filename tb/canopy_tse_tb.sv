@@ -130,6 +130,8 @@ module canopy_tse_tb;
   // the lanes at edge 4, and they leave it at the same edges counted from the first high sample. So
   // after the last edge the lanes hold their reset values when bit 3 is set, the registers outside
   // them when bit 2 is set, and a lane ignores its inputs at the next edge when bit 2 is set.
+  // test_mode holds every synchronizer output inactive, so a low pin is not counted while test_mode
+  // is high. The bench changes test_mode only while both pins have been high for several edges.
   bit [7:0] core_low = '0;
   bit [7:0] core_low_pclk = '0;
   bit [7:0] apb_low = '0;
@@ -159,7 +161,7 @@ module canopy_tse_tb;
       clk = 1'b1;
       clk_edges = clk_edges + 1;
       clk_rose = $realtime;
-      core_low = {core_low[6:0], rst_n !== 1'b1};
+      core_low = {core_low[6:0], rst_n !== 1'b1 && test_mode !== 1'b1};
       #(high);
       clk = 1'b0;
     end
@@ -176,8 +178,8 @@ module canopy_tse_tb;
       pclk = 1'b1;
       pclk_edges = pclk_edges + 1;
       pclk_rose = $realtime;
-      core_low_pclk = {core_low_pclk[6:0], rst_n !== 1'b1};
-      apb_low = {apb_low[6:0], presetn !== 1'b1};
+      core_low_pclk = {core_low_pclk[6:0], rst_n !== 1'b1 && test_mode !== 1'b1};
+      apb_low = {apb_low[6:0], presetn !== 1'b1 && test_mode !== 1'b1};
       if (apb_low[1:0] == 2'b01)
         presetn_falls++;
       #(pclk_period / 2.0);
@@ -1009,17 +1011,26 @@ module canopy_tse_tb;
   // pclk edges before rst_n last rose
   int rise_pclk_edges = 0;
 
-  // Change the reset pins away from any clock edge. A change in the same time step as an edge
-  // would race the first synchronizer stage against the bench's own count of edges.
-  task automatic drive_resets(input logic core_pin, input logic apb_pin);
+  // Change the reset pins and test_mode away from any clock edge. A change in the same time step as
+  // an edge would race the first synchronizer stage against the bench's own count of edges.
+  task automatic wait_clear_of_edges();
     while ($realtime - clk_rose < 0.002 || $realtime - pclk_rose < 0.002
            || (clk_due >= $realtime && clk_due - $realtime < 0.002)
            || (pclk_due >= $realtime && pclk_due - $realtime < 0.002))
       #(0.005);
+  endtask
+
+  task automatic drive_resets(input logic core_pin, input logic apb_pin);
+    wait_clear_of_edges();
     if (core_pin === 1'b1 && rst_n !== 1'b1)
       rise_pclk_edges = pclk_edges;
     rst_n = core_pin;
     presetn = apb_pin;
+  endtask
+
+  task automatic drive_test_mode(input logic value);
+    wait_clear_of_edges();
+    test_mode = value;
   endtask
 
   // hold a reset low until it has covered the given edges of both clocks, and then for up to
@@ -1814,8 +1825,29 @@ module canopy_tse_tb;
     end
     inject_round(1);
 
-    // the checkers counted through presetn; event frame numbers are left out under load
-    $display("resets: the checkers after presetn alone");
+    // assert both pins under test_mode in mid-traffic
+    // test_mode rises before the pins fall and falls only after both synchronizers have taken the
+    // pins high again, so no reset may reach any register and the traffic goes on unbroken.
+    $display("resets: both pins low under test_mode in mid-traffic");
+    reg_write(REG_SCRATCH, 32'h7E57_0DE5);
+    drive_test_mode(1'b1);
+    wait_pclk(2);
+    pulse_reset(1'b1, 1'b1, 40, 6);
+    wait_pclk(3);
+    wait_clk(4);
+    drive_test_mode(1'b0);
+    reg_check(REG_SCRATCH, 32'h7E57_0DE5);
+    reg_check(REG_CORE_STATUS, 32'd0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(lane_reg(lane, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
+      reg_check(lane_reg(lane, REG_SEED), {1'b0, plan_seed[lane]});
+      for (int slot = 0; slot < SLOTS; slot += 17)
+        reg_check(lane_reg(lane, REG_ACTIVE_CAL + 14'(4 * slot)), plan_calendar[lane][slot], 32'hFF);
+    end
+    wait_clk(2 * frame_words);
+
+    // the checkers counted through presetn and test_mode; event frame numbers are left out under load
+    $display("resets: the checkers after presetn alone and under test_mode");
     for (int lane = 0; lane < LANES; lane++) begin
       reg_check(lane_reg(lane, REG_CM_ERR_COUNT), 32'd0);
       reg_check(lane_reg(lane, REG_SYNC_LOSS_COUNT), 32'd0);
