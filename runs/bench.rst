@@ -99,3 +99,64 @@ busy. The bench now has twelve runs. The mutant check then gave:
 
 Survivor 6 needs an error counter past 2^53, which no short run reaches, and
 stays as a known weakness of the bench.
+
+Current state
+-------------
+
+The carry test (commit ``e470d51``) preloads an error-counter entry just
+below the carry into bit 53 in every lane and reads the 64-bit value over
+APB, so survivor 6 is caught. The whole sign-off of both revisions at
+``d3b01a9`` (``signoff_both.rst``) left survivor 8, the ``test_mode`` term of
+the reset synchronizer's output stuck inactive, in both revisions, and in the
+stall revision survivors 90 and 98.
+
+The resets run now also pulls both reset pins low in mid-traffic while
+``test_mode`` is high, releases them, and lowers ``test_mode`` only after both
+synchronizers have taken the pins high again. SCRATCH, each lane's CTRL, SEED
+and calendar entries must read back unchanged and the traffic must go on
+without a gap. The bench does not count a low pin as a reset while
+``test_mode`` is high. The run passed with seeds 1 to 4, and with mutant 8
+built in it failed at clk edge 19718, where every lane drove ``gen_valid``
+low against an expected word. ``signoff run --only bench,mutants -j 4`` on
+this bench (commit ``2eb0f85``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (``d3b01a9``)
+     - After (``2eb0f85``)
+   * - base, all modules
+     - 29 of 30 (survivor 8)
+     - 30 of 30
+   * - base, control logic
+     - 20 of 20
+     - 20 of 20
+   * - stall revision, all modules
+     - 29 of 30 (survivor 8)
+     - 30 of 30
+   * - stall revision, control logic
+     - 18 of 20 (90, 98)
+     - 18 of 20 (90, 98)
+
+The bench's simulated time over all runs fell from 9.4 s to 8.4 s in the base
+and from 12.9 s to 12.6 s in the stall revision.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+Both exist only in the stall revision, so their tests belong in the stall
+revision's bench patch. Neither test has been written or run yet.
+
+* 90, ``restart_same`` stuck at 1 in ``tse_gen.sv``: the restart of a channel
+  is never deferred, so at a held edge a restart of another channel B clears
+  the pending restart flag of the word of channel A that waits in G0, and A's
+  word leaves without restarting. A stall case that holds a lane for about 80
+  edges while a cold channel's first word waits in G0, with a RESTART write
+  for another channel landing inside the hold, should catch it.
+* 98, ``rate_wr_ack`` stuck at 1 in ``tse_gen.sv``: a generator rate write
+  that meets ``commit_now`` is dropped but acknowledged. In the base
+  ``commit_now`` lasts one edge and no APB write can be aimed at it, but in
+  the stall revision it stays frozen through a hold. A stall case that holds
+  a lane from its commit edge, lands a rate write inside the hold and reads
+  the rate back should catch it.
