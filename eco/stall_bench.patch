@@ -32,14 +32,14 @@
 +      "+case=errors,restart,swap_resize",
 +      "+case=stall_mid_frame,stall_consecutive,stall_frame_edges",
 +      "+case=stall_spare,stall_loop",
-+      "+case=stall_swap,stall_resize,stall_restart",
++      "+case=stall_swap,stall_resize,stall_restart,stall_restart_other",
 +      "+case=stall_frame_pulse,stall_idle_slot,stall_one_lane,stall_software"
      ]
    },
    "spec": "doc/plan.rst",
 --- a/tb/canopy_tse_tb.sv
 +++ b/tb/canopy_tse_tb.sv
-@@ -683,7 +683,7 @@
+@@ -695,7 +695,7 @@
        if (case_expect.exists(key))
          expected = case_expect[key];
        seen = {s_start[lane], s_valid[lane], s_channel[lane], s_cm[lane], s_data[lane]};
@@ -48,7 +48,7 @@
          errors = errors + 1;
          $display("ERROR: case %s, lane %0d, traffic edge %0d: gen outputs differ", case_name, lane, t);
          $display("  got      fs %b valid %b channel %h cm %h data %h", seen[152], seen[151], seen[150:144], seen[143:128], seen[127:0]);
-@@ -748,6 +748,8 @@
+@@ -760,6 +760,8 @@
        first_pulse_edge = edge_no;
      if (random_hold)
        mux_hold = $urandom;
@@ -57,7 +57,7 @@
  
      slot = edge_no % 256;
      read_slot = (edge_no - loop_delay + 256) % 256;
-@@ -1278,7 +1280,7 @@
+@@ -1320,7 +1322,7 @@
      int latency;
      $display("workload: programming %0d lanes", LANES);
      make_plan();
@@ -66,7 +66,7 @@
      start_traffic(1'b1);
      enable_checkers();
  
-@@ -2382,6 +2384,8 @@
+@@ -2504,6 +2506,8 @@
          count = $sscanf(line, "%s %h %d %h", tag, lane, cycle, cm);
          case_cm[longint'(lane) * 64'h1_0000_0000 + cycle] = cm[15:0];
        end
@@ -75,7 +75,7 @@
        else if (tag == "G") begin
          count = $sscanf(line, "%s %h %d %h %h %h %h %h", tag, lane, cycle, fs, valid, channel, cm, wide);
          if (count != 8)
-@@ -2440,6 +2444,8 @@
+@@ -2562,6 +2566,8 @@
      end
    endtask
  
@@ -84,7 +84,7 @@
    initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        model_reset_lane(lane);
-@@ -2473,7 +2479,7 @@
+@@ -2595,7 +2601,7 @@
  
      initial_reset();
      if (case_mode)

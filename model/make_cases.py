@@ -1227,6 +1227,19 @@ def sparse_calendar():
     return calendar
 
 
+def restart_calendar():
+    calendar = [None] * SLOTS
+    for slot in range(8):
+        calendar[slot] = 3
+    for slot in range(8, 80, 10):
+        calendar[slot] = 50
+    others = [11, 12, 13, 14]
+    free = [slot for slot in range(SLOTS) if calendar[slot] is None]
+    for index, slot in enumerate(free):
+        calendar[slot] = others[(index // 4) % len(others)]
+    return calendar
+
+
 def program_stall_lanes(scenario, frame_lengths, calendars, seeds):
     for lane, (length, calendar, seed) in enumerate(zip(frame_lengths, calendars, seeds)):
         words = calendar_words(calendar, length)
@@ -1656,15 +1669,7 @@ def stall_restart():
     scenario.stall = True
     period = 240
     first_pulse = 2
-    calendar = [None] * SLOTS
-    for slot in range(8):
-        calendar[slot] = 3
-    for slot in range(8, 80, 10):
-        calendar[slot] = 50
-    others = [11, 12, 13, 14]
-    free = [slot for slot in range(SLOTS) if calendar[slot] is None]
-    for index, slot in enumerate(free):
-        calendar[slot] = others[(index // 4) % len(others)]
+    calendar = restart_calendar()
     words = calendar_words(calendar, 160)
     rates = random_rates(scenario.random, words, low=6)
     seeds = (0x1D1D1D1, 0x2E2E2E2, 0x3F3F3F3)
@@ -1949,9 +1954,85 @@ def stall_software():
     return scenario, check
 
 
+def stall_restart_other():
+    scenario = Scenario("stall_restart_other", "a restart of another channel while a first word waits in G0", 1113, 3)
+    scenario.stall = True
+    period = 240
+    first_pulse = 2
+    calendar = restart_calendar()
+    words = calendar_words(calendar, 160)
+    rates = random_rates(scenario.random, words, low=6)
+    seeds = (0x0A1B2C3, 0x1B2C3D4, 0x2C3D4E5)
+    for lane in range(3):
+        scenario.program_lane(lane, 160, calendar, rates, seed=seeds[lane])
+    frames = 9
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = first_pulse + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20
+
+    def frame_edge(frame):
+        return frame_start_edge(first_pulse, period, frame)
+
+    plain = simulate(scenario)
+
+    # Hold a first word in G0 for 75 edges from its issue, so that a request for the other channel written
+    # at the issue edge lands inside the hold at any landing time.
+    def restart_other(lane, ch, frame, other):
+        issue = first_word(plain, lane, ch, frame)["edge"]
+        scenario.write_at(issue, lane, RESTART, 0x100 | other)
+        hold_edges(scenario, lane, issue + 1, 75)
+
+    # lane 0: channel 50's cold first word of frame 2, and a request for channel 3, which has sent its first word
+    restart_other(0, 50, 2, 3)
+
+    # lane 1: channel 11 restarted for frame 4, and a request for channel 13, whose first word comes later
+    scenario.write_at(frame_edge(3) + 30, 1, RESTART, 0x100 | 11)
+    restart_other(1, 11, 4, 13)
+
+    # lane 2: channel 12 restarted for frame 5, and a request for channel 3
+    scenario.write_at(frame_edge(4) + 120, 2, RESTART, 0x100 | 12)
+    restart_other(2, 12, 5, 3)
+
+    channels = sorted(words)
+    for lane in range(3):
+        common_reads(scenario, lane, channels)
+        for ch in (3, 50, 11, 12, 13):
+            scenario.read_entry(lane, GEN_STATE + 8 * ch)
+
+    def check(result):
+        expected = [{ch: [2] for ch in channels} for _ in range(3)]
+        expected[0][3].append(3)
+        expected[1][11].append(4)
+        expected[1][13].append(4)
+        expected[2][12].append(5)
+        expected[2][3].append(6)
+        for lane in range(3):
+            taken = {}
+            for entry in result.lane(lane).gen_trace:
+                if entry["restart"]:
+                    taken.setdefault(entry["channel"], []).append(entry["frame"])
+                    assert entry["start_state"] == seeds[lane]
+            assert taken == expected[lane], (lane, taken)
+            for ch in channels:
+                assert in_sync(result, lane, ch), (lane, ch)
+            check_gmp(result, lane, channels, range(3, frames + 1))
+            assert frame_edges(result, lane) == frame_edges(plain, lane), lane
+
+        # see that the restart changes the sequence of the held word
+        for lane, ch, frame in ((1, 11, 4), (2, 12, 5)):
+            last = channel_words(result, lane, ch, frame - 1)[-1]
+            word = first_word(result, lane, ch, frame)
+            assert word["start_state"] != prbs_jump(last["start_state"], last["bytes"]), (lane, ch)
+        assert result.lane(0).sync_loss_count == 0
+        assert result.lane(1).sync_loss_count == 2
+        assert result.lane(2).sync_loss_count == 2
+        print("  first words of lane 0 channel 50, lane 1 channel 11 and lane 2 channel 12 restart beside "
+              "a request for another channel")
+    return scenario, check
+
+
 STALL_BUILDERS = [stall_mid_frame, stall_consecutive, stall_frame_edges, stall_spare, stall_loop, stall_swap,
                   stall_resize, stall_restart, stall_frame_pulse, stall_idle_slot, stall_one_lane,
-                  stall_software]
+                  stall_software, stall_restart_other]
 
 
 def load_case(path):
