@@ -33,7 +33,7 @@
 +      "+case=stall_mid_frame,stall_consecutive,stall_frame_edges",
 +      "+case=stall_spare,stall_loop",
 +      "+case=stall_swap,stall_resize,stall_restart,stall_restart_other",
-+      "+case=stall_frame_pulse,stall_idle_slot,stall_one_lane,stall_software"
++      "+case=stall_frame_pulse,stall_idle_slot,stall_one_lane,stall_software,stall_commit"
      ]
    },
    "spec": "doc/plan.rst",

@@ -2030,9 +2030,70 @@ def stall_restart_other():
     return scenario, check
 
 
+def stall_commit():
+    scenario = Scenario("stall_commit", "a rate write that waits through a hold at the staged commit", 1114, 2)
+    scenario.stall = True
+    period = 280
+    first_pulse = 2
+    calendar = mixed_calendar()
+    words = calendar_words(calendar, 40)
+    seeds = (0x3C3C3C3, 0x4D4D4D4, 0x5E5E5E5)
+    staged_rate = rate_value(words[5], 13 * words[5] + 1, 0x3A00)
+    old_spare = rate_value(6, 6 * 7 + 2, 0x0101)
+    new_spare = rate_value(9, 9 * 11 + 4, 0x7E7E)
+
+    # stage channel 5 ahead of the swap that makes the calendar active, so that its rate is committed in frame 2
+    for lane in range(3):
+        scenario.setup_write(lane, GEN_STAGE_LO, staged_rate & MASK32)
+        scenario.setup_write(lane, GEN_STAGE_HI, staged_rate >> 32)
+        scenario.setup_write(lane, GEN_STAGE_CH, 0x80000000 | 5)
+        scenario.write_rate(lane, GEN_RATE, 99, old_spare)
+        scenario.program_lane(lane, 40, calendar, random_rates(scenario.random, words), seed=seeds[lane])
+        scenario.write_rate(lane, CHK_RATE, 5, staged_rate)
+    frames = 4
+    scenario.pulse_train(first_pulse, period, frames)
+    scenario.traffic = first_pulse + (frames - 1) * period + 2 + 40 + 8 + 2 + SETTLE + 20
+
+    # Hold every lane from its commit edge, when the staged rate takes the write port, so that the commit
+    # stays on the port through the hold. The high half of a spare channel's rate, written one edge before
+    # the hold and landing inside it at any landing time, waits and meets the commit at the hold's end.
+    # The lanes take turns on APB, so each holds one write spacing longer than the one before.
+    commit = frame_start_edge(first_pulse, period, 2) + 2
+    for lane in range(3):
+        scenario.write_at(commit - 1 - WRITE_SPACING * (3 - lane), lane, GEN_RATE + 8 * 99, new_spare & MASK32)
+    for lane in range(3):
+        count = 78 + WRITE_SPACING * lane
+        issue = commit - 1 + WRITE_SPACING * lane
+        hold_edges(scenario, lane, commit, count)
+        scenario.write_at(issue, lane, GEN_RATE + 8 * 99 + 4, new_spare >> 32)
+        assert issue + 70 < commit + count - 1, lane
+
+    for lane in range(3):
+        common_reads(scenario, lane, sorted(words))
+        for offset in (GEN_STAGE_CH, GEN_STAGE_LO, GEN_STAGE_HI):
+            scenario.read(lane, offset)
+        for ch in (5, 99):
+            scenario.read_entry(lane, GEN_RATE + 8 * ch)
+
+    def check(result):
+        reference = simulate(without_holds(scenario))
+        check_words_kept(result, reference, range(3))
+        for lane in range(3):
+            model = result.lane(lane)
+            assert model.gen_rate[99] == new_spare, lane
+            assert model.gen_rate[5] == staged_rate, lane
+            assert model.status() & 7 == 0, lane
+            assert channel_words(result, lane, 5, 3)
+            assert frame_edges(result, lane) == frame_edges(reference, lane), lane
+        check_checkers_clean(scenario, result, range(3))
+        print(f"  lanes held for {[count for _, _, count in hold_runs(scenario.holds)]} edges at the commit of "
+              "channel 5, the spare rate written on every lane")
+    return scenario, check
+
+
 STALL_BUILDERS = [stall_mid_frame, stall_consecutive, stall_frame_edges, stall_spare, stall_loop, stall_swap,
                   stall_resize, stall_restart, stall_frame_pulse, stall_idle_slot, stall_one_lane,
-                  stall_software, stall_restart_other]
+                  stall_software, stall_restart_other, stall_commit]
 
 
 def load_case(path):
