@@ -85,9 +85,9 @@ flow run that covers the finding.
      - stall revision: ``case=stall_mid_frame``, ``stall_consecutive``,
        ``stall_frame_edges``, ``stall_spare``, ``stall_loop``,
        ``stall_swap``, ``stall_resize``, ``stall_restart``,
-       ``stall_frame_pulse``, ``stall_idle_slot``, ``stall_one_lane`` and
-       ``stall_software``; in the base, the reset runs show that gated
-       registers reset
+       ``stall_restart_other``, ``stall_frame_pulse``, ``stall_idle_slot``,
+       ``stall_one_lane``, ``stall_software`` and ``stall_commit``; in the
+       base, the reset runs show that gated registers reset
    * - R8
      - A lane band is 36.25 um tall and the ring macro 42 um, so four rings
        in one column need 168 um.
