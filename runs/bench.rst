@@ -142,21 +142,95 @@ this bench (commit ``2eb0f85``) gave:
 The bench's simulated time over all runs fell from 9.4 s to 8.4 s in the base
 and from 12.9 s to 12.6 s in the stall revision.
 
-Open survivors
-~~~~~~~~~~~~~~
+Survivors of the stall revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both exist only in the stall revision, so their tests belong in the stall
-revision's bench patch. Neither test has been written or run yet.
+Both survivors exist only in the stall revision, so their tests are two more
+stall cases from the model, run by the stall revision's bench patch. Neither
+adds a run: ``stall_restart_other`` follows ``stall_restart`` and
+``stall_commit`` follows ``stall_software`` in the same plusargs entry. The
+base bench is unchanged.
 
-* 90, ``restart_same`` stuck at 1 in ``tse_gen.sv``: the restart of a channel
-  is never deferred, so at a held edge a restart of another channel B clears
-  the pending restart flag of the word of channel A that waits in G0, and A's
-  word leaves without restarting. A stall case that holds a lane for about 80
-  edges while a cold channel's first word waits in G0, with a RESTART write
-  for another channel landing inside the hold, should catch it.
-* 98, ``rate_wr_ack`` stuck at 1 in ``tse_gen.sv``: a generator rate write
-  that meets ``commit_now`` is dropped but acknowledged. In the base
-  ``commit_now`` lasts one edge and no APB write can be aimed at it, but in
-  the stall revision it stays frozen through a hold. A stall case that holds
-  a lane from its commit edge, lands a rate write inside the hold and reads
-  the rate back should catch it.
+Mutant 90, ``restart_same`` stuck at 1 in lane 2, clocks the restart flags at
+a held edge for a request of any channel. The first word that waits in G0
+takes its own pending flag at that edge, and the word later leaves G0 without
+its restart. ``stall_restart_other`` holds such a word in G0 for 75 edges on
+every lane and writes ``RESTART`` for another channel at the word's issue
+edge, so that the request lands inside the hold at any landing time. Lane 0
+holds channel 50's cold start in frame 2, and lanes 1 and 2 hold channels 11
+and 12 after a ``RESTART`` in the frame before. The other channel's first
+word has already gone on lanes 0 and 2 and comes later in the frame on lane 1.
+
+Mutant 98, ``rate_wr_ack`` stuck at 1 in lane 0, acknowledges a generator
+rate write while the staged commit holds the write port, and the write is
+lost. ``commit_now`` is a G0 register, so a hold that starts at the commit
+edge keeps the commit on the port until the hold ends. ``stall_commit``
+stages channel 5 with the swap that makes the calendar active and holds each
+lane from the commit edge in frame 2, for 78, 158 and 238 edges so that the
+lanes take turns on APB. The high half of spare channel 99's rate is written
+one edge before the hold, waits through it and must be written after the
+commit. The final reads of channel 99's rate check it.
+
+Each case passed on the stall revision and failed with its mutant, both in
+the draw's own run (``mutants/runs/90.log.cmd`` and ``98.log.cmd``) and with
+the mutant edited into each lane in turn in a scratch copy of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mutant
+     - Outcome
+   * - ``stall_restart_other``
+     - none
+     - BENCH PASS
+   * - ``stall_restart_other``
+     - 90, lane 2 as drawn
+     - fails at traffic edge 1060, where channel 12's first word of frame 5
+       continues its old sequence instead of starting from the seed
+   * - ``stall_restart_other``
+     - 90 in lane 0, lane 1 (scratch copy)
+     - fails at traffic edges 335 and 816
+   * - ``stall_commit``
+     - none
+     - BENCH PASS
+   * - ``stall_commit``
+     - 98, lane 0 as drawn
+     - the final read of channel 99's rate returns the old value
+   * - ``stall_commit``
+     - 98 in lane 1, lane 2 (scratch copy)
+     - the same read fails on that lane
+
+.. code-block:: text
+
+   ERROR: case stall_restart_other, lane 2, traffic edge 1060: gen outputs differ
+   ERROR at 38766.090 ns (clk edge 57186): read 58011c06 at 0b18, expected ce022c09 (mask ffffffff)
+
+``signoff run signoff/canopy_tse_eco.toml --only bench,mutants -j 4`` on the
+new bench gave:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 125 s
+   PASS  mutants      2 of 2 items passed, 493 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (``3ce5742``)
+     - After (``aea7d47``)
+   * - stall revision, all modules
+     - 30 of 30 (2 others proved equivalent)
+     - 30 of 30 (2 others proved equivalent)
+   * - stall revision, control logic
+     - 18 of 20 (90, 98)
+     - 20 of 20
+
+The RTL did not change, so the draw is the same. The simulated time of the
+stall revision's runs rose from 463 us to 486 us. Their summed run time,
+which depends on the load of the machine, was 13.4 s before and 12.0 s after,
+against the limit of 40 s. The base bench passed again (16 of 16 items,
+11.1 s of simulation). The base draw, coverage and gate simulation were not
+run again, since the base bench and the RTL are unchanged and the two new
+cases only add to the stall revision's runs.
