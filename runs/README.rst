@@ -129,3 +129,13 @@ figure was not read.
      - 0 router markers
      - 13,582 and 13,633 (cells), 6,320 (macros)
      - ``release.rst``
+   * - signoff_closing
+     - ``f43004b``
+     - both revisions, whole ``make signoff`` from a clean clone on the closing testbench, record compared, SIGNOFF PASS for each, mutants 30 of 30 and 20 of 20 in both
+     - +11.6 (base), +15.8 (stall)
+     - 0
+     - +7.3, +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,582 and 13,633 (cells), 6,320 (macros)
+     - ``signoff_closing.rst``

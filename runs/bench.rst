@@ -219,7 +219,7 @@ new bench gave:
 
    * - Draw
      - Before (``3ce5742``)
-     - After (``aea7d47``)
+     - After (``ff89185``)
    * - stall revision, all modules
      - 30 of 30 (2 others proved equivalent)
      - 30 of 30 (2 others proved equivalent)
@@ -234,3 +234,8 @@ against the limit of 40 s. The base bench passed again (16 of 16 items,
 11.1 s of simulation). The base draw, coverage and gate simulation were not
 run again, since the base bench and the RTL are unchanged and the two new
 cases only add to the stall revision's runs.
+
+The whole ``make signoff`` of commit ``f43004b`` then ran every group of both
+revisions on this bench: both draws caught 30 of 30 over all modules and 20
+of 20 in control logic, and both benches, coverage and gate simulation passed
+(``signoff_closing.rst``).

@@ -39,14 +39,19 @@ netlists gave the following.
    PASS  gatesim      24 of 24 items passed, 1261 s     (base)
    PASS  gatesim      22 of 22 items passed, 1466 s     (stall revision)
 
-No whole or release run has been made on that commit.
+Commits ``ec76823`` and ``ff89185`` add the stall cases that catch
+mutants 90 and 98 to the stall revision's bench patch. A plain whole ``make
+signoff`` of commit ``f43004b``, which holds all three test changes, gave
+SIGNOFF PASS for both revisions with the record compared
+(``signoff_closing.rst``). No release run has been made on it, so release 1.0
+stays at commit ``d3b01a9``.
 
 What the release does not settle
 ---------------------------------
 
-* The stall revision's mutants 90 and 98 survive (18 of 20 in control logic,
-  above the bar of 70%), and their tests are not yet written
-  (``bench.rst``).
+* At the release commit the stall revision's mutants 90 and 98 survive (18
+  of 20 in control logic, above the bar of 70%). Tests added after the
+  release catch both (``signoff_closing.rst``).
 * Every figure that depends on the SRAM macros rests on typical-only fake
   views, and the IR figure counts each macro at its Liberty power plus the
   locked 2.5 mW (``power_grid.rst``).
