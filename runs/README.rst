@@ -139,3 +139,13 @@ figure was not read.
      - 0 router markers
      - 13,582 and 13,633 (cells), 6,320 (macros)
      - ``signoff_closing.rst``
+   * - release
+     - ``91df531``
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS for each: release 1.1
+     - +11.6 (base), +15.8 (stall)
+     - 0
+     - +7.3, +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,582 and 13,633 (cells), 6,320 (macros)
+     - ``release.rst``

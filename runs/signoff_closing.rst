@@ -157,6 +157,8 @@ Not run or left open
 * ``signoff run --release`` was not run on commit ``f43004b``: release 1.0
   stays at commit ``d3b01a9`` (``release.rst``). The two release runs would
   take about two and a half hours on this machine, one after the other.
+  They ran later on this run's databases, after a fast-forward of the clone
+  to commit ``91df531``, and gave release 1.1 (``release.rst``).
 * The DRC deck ran on 65 of the die's 322 windows, as the sign-off command
   draws them.
 * Paths through the fake macros, their power and the IR drop are estimates on
