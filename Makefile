@@ -195,11 +195,14 @@ versions:
 # Rebuilds every stage whose inputs changed, runs the sign-off command whole, then the project's own checks of
 # what it does not measure. Every step runs, and the target fails at the end if any of them failed.
 # A plain run compares its main figures with runs/signoff.csv. RECORD=1 renews that file instead, on purpose,
-# and the renewed file is committed with the record of its run.
+# and the renewed file is committed with the record of its run. RELEASE=1 runs each configuration with the
+# release bars as well: every check of a plain run, the record compared, and nothing may be open.
 FINAL_DEF = $(BUILD)/final/$(DESIGN_TOP).def
 SIGNOFF_JOBS ?= 4
 RECORD ?=
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+RELEASE ?=
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory level_signoff || status=1; \
@@ -211,7 +214,7 @@ signoff:
 # Sign-off of one configuration
 level_signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	FLOW_INPUT=$(BUILD)/route.odb CLOCK_LIMITS= $(LAYOUT) scripts/clock_check.tcl > $(BUILD)/clock_check.log 2>&1 || status=1; \
 	grep '^clock check' $(BUILD)/clock_check.log; \
 	python3 scripts/check_slvt.py --def $(FINAL_DEF) || status=1; \
@@ -227,7 +230,7 @@ level_signoff: final
 ECO_SIGNOFF_CONFIG := signoff/canopy_tse_eco.toml
 eco_signoff: eco
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory eco_equiv || status=1; \
 	$(MAKE) --no-print-directory eco_check || status=1; \
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) || status=1; \
