@@ -179,3 +179,13 @@ figure was not read.
      - 0 router markers
      - 18,199 (cells), 8,427 (macros)
      - ``x4_signoff.rst``
+   * - release
+     - ``fa4e3f7``
+     - all three configurations, whole ``make signoff RELEASE=1`` from a clean clone, record compared, SIGNOFF PASS for each, own checks pass: release 2.0
+     - +11.6 (base), +15.8 (stall), +10.8 (four lanes)
+     - 0
+     - +7.3, +5.9, +3.3 (FF)
+     - 0
+     - 0 router markers
+     - 13,582, 13,633 and 18,199 (cells), 6,320, 6,320 and 8,427 (macros)
+     - ``release.rst``

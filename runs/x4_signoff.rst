@@ -128,7 +128,7 @@ Against the three-lane block
      - 1.88%
    * - synthesized and placed cells
      - 77,984 and 86,438
-     - 103,997 and 116,164
+     - 103,973 and 116,164 (synthesis reports 103,997, counting the 24 macros)
    * - cell area, macro area
      - 13,582 um2, 6,320 um2
      - 18,199 um2, 8,427 um2
@@ -174,3 +174,6 @@ PASS stands on the cases of ``95ecf60``.
 
 Not run here: the whole sign-off of the base and the stall revision, and
 ``signoff run --release`` on any configuration.
+
+The whole sign-off on the sharper cases ran later, with the release bars,
+in release 2.0 (commit ``fa4e3f7``, ``release.rst``).
