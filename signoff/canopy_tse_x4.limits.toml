@@ -82,3 +82,8 @@ min = 188.8
 [[goal]]
 figure = "bench_gen_latency"
 max = 8
+
+# Outline fixed from the first placement: 257.904 x 161.190 um, from 63% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 41571.6
