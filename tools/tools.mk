@@ -73,3 +73,6 @@ SIMULATE_NETLIST = $(POPPY) sim --top $(SCAN_TOP) --seed $(SEED) -nospecify --th
 	--timescale 1ns/1ps +incdir+$(SCAN_BUILD) -f $(SCAN_BUILD)/cells.f $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH)
 SIMULATE_XCHECK = $(POPPY) sim --top $(XCHECK_TOP) --seed $(SEED) -nospecify --threads $(THREADS) $(XCHECK_DEFINES) \
 	--timescale 1ns/1ps -v $(CELL_MODELS) $(XCHECK_BENCH) $(MACRO_MODELS) $(RTL_FILES)
+
+# Synthesis of a metal-only delta, from the spare types alone
+SYNTHESIZE_DELTA = $(GATESYN) tools/delta_synth.tcl
