@@ -68,8 +68,11 @@ floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/floorplan.odb $(BUILD)/floorplan.def,$(FLOORPLAN_COMMAND))
 	$(call stage,power,$(POWER_INPUTS),$(BUILD)/power.odb $(BUILD)/power.def,$(POWER_COMMAND))
 
-PLACE_INPUTS = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(BUILD)/power.odb
-PLACE_COMMAND = FLOW_INPUT=$(BUILD)/power.odb $(LAYOUT) flow/place.tcl
+# SPARE_GRID (columns x rows, for example 8x8) adds groups of spare cells after global placement.
+SPARE_GRID ?=
+PLACE_INPUTS = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC) \
+	$(BUILD)/power.odb
+PLACE_COMMAND = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID) )FLOW_INPUT=$(BUILD)/power.odb $(LAYOUT) flow/place.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb $(BUILD)/place.def,$(PLACE_COMMAND))
 
@@ -113,9 +116,11 @@ zone_paths: route
 	done
 
 # Floorplan and scan targets on the placed design
+# A layout with spares has them counted, clocked, chained and within reach of every row.
+SPARE_CHECK = $(if $(SPARE_GRID),--spares flow/spares.tcl --spare-grid $(SPARE_GRID))
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
-	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef
+	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef $(SPARE_CHECK)
 	python3 scripts/check_slack.py --log $(BUILD)/place.log --key place_wns
 
 # Constraints and taps before routing
@@ -221,7 +226,7 @@ level_signoff: final
 	$(MAKE) --no-print-directory scan_check || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/floorplan.def \
-	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef || status=1; \
+	  --settings flow/floorplan.tcl flow/place.tcl --lef $(PLATFORM_DIR)/lef $(SPARE_CHECK) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -266,7 +271,8 @@ xcheck:
 
 # Layout picture of the final floorplan
 floorplan_picture:
-	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan.png
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan.png \
+	  $(if $(SPARE_GRID),--mark-spares)
 
 # Stall revision ECO
 include mk/eco.mk

@@ -4,7 +4,8 @@ Canopy-TSE design review
 The plan was read against the requirements by readers who had no part in it,
 and each finding below comes with the case that shows it. A second reading
 of the plan added cases S1 to S6, and a reading of the four-lane derivative
-added D1 to D3. The specification in :doc:`plan` carries every
+added D1 to D3, and a reading of the spare cells and the metal revision added
+M1 to M4. The specification in :doc:`plan` carries every
 fix. The last column names the bench run (``+test=`` or ``+case=``) or the
 flow run that covers the finding.
 
@@ -192,3 +193,57 @@ flow run that covers the finding.
        slack at placement with ideal clocks and +79.0 ps routed (lane 3),
        and the worst restart path +115.0 ps and +23.5 ps (lane 0).
      - the placement and routing of ``runs/x4_place.rst``
+   * - M1
+     - After resynthesis only register names match the routed netlist, so a
+       changed cone can be cut only at registers and ports. The ``trigger``
+       readback (core read-data bit 1) and the new ``ID`` (APB read-data bits
+       0 and 1) then bring each bit's whole read multiplexer, about 40
+       AND-OR terms over four lanes, against one AO22 and one OR2 in each
+       group. The freeze cone maps to types that no group holds (A2O1A1I,
+       AOI211, NAND3).
+     - high
+     - The patch is a delta on the routed netlist: new terms in front of
+       each changed register's D pin and of the changed read-data bits,
+       built from existing nets, synthesized with every type outside the
+       group list barred, and counted by type against the free spares within
+       reach before the stage runs.
+     - the metal ECO stage's own count, the sign-off's frozen check (base
+       layers, cells added 0) and the equivalence proof of the routed netlist
+       to the patched RTL
+   * - M2
+     - Software arms with 0x2 and later disarms with 0x0. The write lands
+       some 15 ``clk`` cycles after it is issued. An event in that window
+       is captured and freezes the ring, the 0x0 then clears it, later
+       events overwrite the captured one, and software never sees it.
+       Writing 0x1 instead freezes a ring that never triggered.
+     - medium
+     - The capture sets its own sticky bit ``RING_CTRL.triggered`` (read
+       only, write 1 to clear), and the ring stops writing while ``freeze``
+       or ``triggered`` is set. It costs one more spare flop and about three
+       gates a lane.
+     - the metal revision's bench case that disarms the trigger in the
+       cycles around a triggering event and checks the captured entry and
+       the drop count against the model
+   * - M3
+     - Keeping every spare from repair by its name prefix sets dont_touch on
+       the spare flops too, and the tree builder then stops (ODB-0370), yet
+       the flops must be balanced as sinks.
+     - medium
+     - dont_touch is set on the spare gates at their creation and on the
+       spare flops only once the tree is built. The floorplan check counts
+       after routing that every spare is present and every spare flop
+       clocked from an ungated leaf.
+     - the derivative's flow through routing with spares, and the spare
+       items of its floorplan check
+   * - M4
+     - On an 8 x 8 grid the top row of groups lies about 10 um below the
+       north edge, inside the APB block. A ``clk`` spare flop there,
+       stitched by location, joins a ``pclk`` chain. In shift the two trees
+       differ by about 200 ps of insertion, which needs hold repair or a
+       lockup latch, and the chain mixes domains.
+     - low
+     - Spare flops are stitched by domain first and location second. Groups
+       in the APB block take a ``pclk`` flop on the APB chain, which also
+       gives the APB domain, where ``ID`` sits, a spare flop.
+     - the scan shift check through every chain, and the floorplan check's
+       chain-domain item

@@ -917,3 +917,73 @@ routed and extracted layout, with 25,485 clock sinks.
 
 The port registers of every interface stay within 10.2 ps of their mean
 arrival.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative serves a whole port, so it is the layout that must take late
+changes in the metal layers alone. From release 3.0 it carries groups of
+spare cells on a regular grid, and only its flow places them. The three-lane
+layouts carry none, and they rebuild exactly as released.
+
+A group holds one scan flop, 15 small gates and a tie cell that holds every
+spare input low. A patch for a late change is synthesized with only the
+group's types allowed, so the group mixes gates that build any function
+(inverters, NAND2, NOR2) with the AND-OR forms that the control logic uses
+most. In the derivative's netlist the fan-in cones of the lane registers,
+the APB slave and the bridge hold 8,822 gates: 26% inverters, 23% OA332,
+12% AO32, 5% OR2, 4% OA22 and about 3% each of AND2 to AND5. The large
+forms (OA332, 0.594 um wide) are left out, since two small gates build them.
+The kit has no multiplexer, so an enable is built from an AO22 and an
+inverter. Two buffers drive new wires across the die, such as a path from a
+checker's ring to its lane registers, and an XOR2 serves a compare or a
+toggle.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+   * - ``SDFHx1`` (scan flop)
+     - 1
+     - 1.350
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.162, 0.270, 0.324, 0.324
+   * - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``AO32x1``,
+       ``XOR2x1``
+     - 1 each
+     - 0.324, 0.324, 0.324, 0.378, 0.486, 0.432, 0.648
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+   * - group, in one row
+     - 17
+     - 6.588 (1.779 um2)
+
+Every cell is RVT, like three quarters of the netlist, and of the smallest
+drive that the flow allows. The 8 x 8 grid over the core (254.448 x 159.030
+um) sets the groups 31.81 um apart in x and 19.88 um in y, so a point of the
+rows is at most 18.8 um from its grid point. A grid point that falls on a
+macro, its halo or the kept-open strip before its pin edge moves to the
+nearest free row span. The 64 groups add 1,088 cells, 0.94% of the 116,164
+placed cells of release 2.0, and 113.8 um2, 0.28% of the core, which raises
+utilization from 63.0% to about 63.3%. The floorplan check measures the
+reach from every point of the rows to the nearest group's centre, against a
+limit of 25 um.
+
+The spares are made after global placement under the prefix ``spare_``, and
+every later step finds them by that name. The gates and the tie cells are
+kept from repair and removal (dont_touch) from their creation. The flops
+are kept once they are stitched, are freed while the tree is built, because
+the tree builder stops at a dont_touch register and each must be balanced as
+a sink, and are kept again after it. Left free during placement, eight of
+them were upsized by the placement repair. Each flop
+hangs on the ungated root of its region's clock before the tree is built,
+so it ends on a free-running leaf, as the registers that a change would add
+do (``RING_CTRL`` is on ungated ``clk``). Groups inside the APB block (the
+box of the middle 96% of the ``pclk`` registers) take a ``pclk`` flop on the
+APB chain, and all others a ``clk`` flop on the ``clk`` chain whose nearest
+register is closest. No chain mixes domains, and a change that takes a
+spare flop into use touches no clock net and no chain.

@@ -41,11 +41,24 @@ set_wire_rc -clock -layer M5
 # from the corner pin short.
 # The macros' clock pins stay on the tree, because this builder clocks them within the registers' skew. Taken off and
 # hung on the nearest free-running leaves afterwards, the checker's register files were 130 ps off their registers.
+# Free the spare flops for the tree builder
+# The builder stops at a dont_touch register, and the spares must be balanced as sinks. They are kept again below.
+set spare_flops [get_cells -quiet spare_*_flop]
+if {[llength $spare_flops]} {
+  unset_dont_touch $spare_flops
+}
+
 set clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use $clock_cells
 clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none
 set_dont_use $clock_cells
 report_cts -out_file $report_dir/cts.rpt
+
+# Keep the spare flops
+if {[llength $spare_flops]} {
+  set_dont_touch $spare_flops
+  puts "cts: [llength $spare_flops] spare flops kept"
+}
 
 # Route the trunk on M6 and M7
 # The nets from the corner pin that feed only buffers, down to the first branch that reaches a sink, take the upper layers.

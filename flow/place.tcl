@@ -20,8 +20,21 @@ source flow/scan_swap.tcl
 # Place globally
 global_placement -timing_driven -density 0.70
 
+# Add the spare cells
+# Only a layout that must take changes in metal alone carries them.
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source flow/spares.tcl
+}
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
+
+# Keep the spare flops from repair
+# They are kept only once stitched, and the clock tree step frees them while it builds the tree.
+set spare_flops [get_cells -quiet spare_*_flop]
+if {[llength $spare_flops]} {
+  set_dont_touch $spare_flops
+}
 
 # Repair slew and load
 estimate_parasitics -placement
@@ -33,6 +46,18 @@ puts [format "placed timing at ss before repair: wns %.1f ps, tns %.1f ps" [wors
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
+
+# Repair what legalization took back
+# The repair leaves some paths only just clear of its margin, and legalization can then push one below zero, as it
+# did with the derivative's spares. Only a layout with a failing path is repaired again, on the cells of its failing
+# paths alone: a whole second repair resized most of the layout and changed the clock tree that followed.
+estimate_parasitics -placement
+if {[worst_slack -max -corner ss] < 0} {
+  puts [format "placed timing at ss after legalization: wns %.1f ps, repaired again" [worst_slack -max -corner ss]]
+  repair_timing -setup -setup_margin 0 -few_cells
+  detailed_placement
+  check_placement
+}
 
 # Time at the slow corner
 estimate_parasitics -placement

@@ -26,6 +26,7 @@ proc clock_port {iterm} {
 # Sort scan flops into chains
 # Each lane gets two chains, split at the lane's median x, then the other clk registers get one and the pclk registers the last.
 set members {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
@@ -35,6 +36,8 @@ foreach inst [$block getInsts] {
     dict lappend members apb [list $inst $x $y]
   } elseif {$port ne "clk"} {
     error "scan flop $name is clocked from '$port'"
+  } elseif {[string match spare_* $name]} {
+    lappend spare_flops [list $inst $x $y]
   } elseif {[regexp {(?:^|\.)u_lane_(\d+)\.} $name -> lane]} {
     dict lappend members lane$lane [list $inst $x $y]
   } else {
@@ -49,6 +52,23 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend chains [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]
 }
 lappend chains [dict get $members core] [dict get $members apb]
+
+# Add the clk spare flops
+# Each joins the clk chain that holds the register nearest to it. The pclk spares are already on the APB chain.
+foreach spare $spare_flops {
+  set nearest {}
+  set best inf
+  for {set index 0} {$index < [llength $chains] - 1} {incr index} {
+    foreach flop [lindex $chains $index] {
+      set gap [expr {abs([lindex $flop 1] - [lindex $spare 1]) + abs([lindex $flop 2] - [lindex $spare 2])}]
+      if {$gap < $best} {
+        set best $gap
+        set nearest $index
+      }
+    }
+  }
+  lset chains $nearest [concat [lindex $chains $nearest] [list $spare]]
+}
 
 # Order each chain by location
 # Walk columns of 10 um, up one column and down the next. The chain runs west through its lower half and back east

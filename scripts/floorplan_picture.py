@@ -49,6 +49,10 @@ CONNECTION_PATTERN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SKIPPED_PINS = {"CLK", "SI", "SE"}
 MAX_FANOUT = 40
 
+SPARE_PATTERN = re.compile(r"^spare_(\d+)_(\d+)_")
+SPARE_MARKS = [("clk", "spare group, clk flop", 0x111111), ("pclk", "spare group, pclk flop", 0x00c8ff)]
+SPARE_MARK_SIZE = 3.4
+
 
 def read_lefs(lef_dir):
     sizes = {}
@@ -184,6 +188,50 @@ def read_nets(handle):
         if stop < len(line):
             members = None
     return nets
+
+
+def spare_clocks(path, masters):
+    # Follow each spare flop's clock net back through clock buffers, inverters and gates to its port
+    ports = {}
+    drivers = {}
+    inputs = {}
+    flops = {}
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.lstrip()
+            if net is None and stripped.startswith("NETS"):
+                net = ""
+                continue
+            if net is None:
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if stripped.startswith("- "):
+                net = stripped.split()[1]
+            elif not net:
+                continue
+            cut = min(position for position in (line.find("+"), line.find(";"), len(line)) if position >= 0)
+            for component, pin in CONNECTION_PATTERN.findall(line[:cut]):
+                master = masters.get(component, "")
+                if component == "PIN":
+                    ports[net] = pin
+                elif pin in ("Y", "GCLK") and master.startswith(("BUF", "INV", "ICG")):
+                    drivers[net] = component
+                elif (pin, master[:3]) in (("A", "BUF"), ("A", "INV"), ("CLK", "ICG")):
+                    inputs[component] = net
+                elif pin == "CLK" and SPARE_PATTERN.match(component):
+                    flops[component] = net
+            if cut < len(line):
+                net = ""
+    clocks = {}
+    for flop, net in flops.items():
+        for _ in range(100):
+            if net in ports or net not in drivers:
+                break
+            net = inputs.get(drivers[net])
+        clocks[flop] = ports.get(net)
+    return clocks
 
 
 def seed_unit(name):
@@ -355,6 +403,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--close-gap", type=float, default=0.6, help="gap in um closed between cells of one unit")
+    parser.add_argument("--mark-spares", action="store_true", help="mark each spare group by the clock of its flop")
     args = parser.parse_args()
 
     sizes, pin_edges, site = read_lefs(args.lef_dir)
@@ -399,6 +448,9 @@ def main():
     pin_layers = {group: canvas.layer("pins_" + group, colour) for group, colour, _prefixes in PIN_GROUPS}
     text_layer = canvas.layer("text", 0x222222)
     label_layer = canvas.layer("label", 0x111111)
+    if args.mark_spares:
+        spare_layers = {clock: canvas.layer("spare_" + clock, colour, width=2, frame=0xffffff)
+                        for clock, _label, colour in SPARE_MARKS}
 
     # Standard cells by unit
     counts = collections.Counter()
@@ -443,6 +495,29 @@ def main():
             # Narrow macros take their label upright, read from the south
             canvas.write(label_layer, "lane %s %s" % (lane, role), middle_x + label_size * 0.55, middle_y,
                          label_size, "center", "center", rotate=True)
+
+    # Spare groups at the centre of their cells
+    if args.mark_spares:
+        masters = {name: master for name, master, _x, _y, _orient in design["components"]}
+        clocks = spare_clocks(args.def_file, masters)
+        groups = collections.defaultdict(list)
+        for name, box in cells.items():
+            match = SPARE_PATTERN.match(name)
+            if match:
+                groups[match.groups()].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        marks = collections.Counter()
+        for group, points in sorted(groups.items()):
+            clock = clocks.get("spare_%s_%s_flop" % group)
+            if clock not in spare_layers:
+                print("picture: spare group spare_%s_%s has flop clock %s, marked as clk" % (group + (clock,)))
+                clock = "clk"
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            half = SPARE_MARK_SIZE / 2
+            canvas.box(spare_layers[clock], x - half, y - half, x + half, y + half)
+            marks[clock] += 1
+        print("picture: %d spare groups, %d with a clk flop, %d with a pclk flop"
+              % (len(groups), marks["clk"], marks["pclk"]))
 
     # Die and core outlines
     canvas.frame(die_layer, die[0], die[1], die[2], die[3], 0.45)
@@ -516,6 +591,8 @@ def main():
     entries = [([unit_layers[unit]], label) for unit, label, _colour in UNITS]
     entries.append(([macro_layer, pin_edge_layer], "SRAM macro, bar on pin edge"))
     entries.append(([core_layer], "core outline"))
+    if args.mark_spares:
+        entries += [([spare_layers[clock]], "%s (%d)" % (label, marks[clock])) for clock, label, _colour in SPARE_MARKS]
     text_size = 2.0
     swatch = (3.6, 2.6)
     row_height = 4.2
