@@ -163,18 +163,22 @@ route_check: route
 	  --pattern 'hold at ff wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps'
 
 # Continuous integration
-# Four sequences run side by side, each with its own log lines and exit status: the base's source groups, the
-# base's flow with the stall revision's ECO, and the same two for the derivative. The derivative's mutants are
-# left to the whole sign-off, because its RTL is the base's frozen RTL at four lanes, whose mutants run here.
+# Five sequences run side by side, each with its own log lines and exit status: the base's source groups, the
+# base's flow with the stall revision's ECO, the same two for the derivative, whose flow ends with the metal
+# revision's ECO and its proof, and the metal revision's source groups. The mutants of the derivative and of the
+# metal revision are left to the whole sign-off, because their RTL is the base's frozen RTL at four lanes, whose
+# mutants run here, and a small patch of it.
 CI_X4_GROUPS := lock,design,bench,coverage
-CI_SEQUENCES := base_groups base_flow x4_groups x4_flow
+CI_SEQUENCES := base_groups base_flow x4_groups x4_flow metal_groups
 .PHONY: $(addprefix ci_,$(CI_SEQUENCES))
 ci_base_groups: model lock
 ci_base_flow: place check early route_check equiv eco eco_equiv
 ci_x4_groups:
 	@$(MAKE) --no-print-directory x4_lock SIGNOFF_GROUPS=$(CI_X4_GROUPS)
 ci_x4_flow:
-	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv
+	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv x4_metal_equiv
+ci_metal_groups: x4_metal_src
+	signoff run signoff/canopy_tse_x4_metal.toml --only $(CI_X4_GROUPS) -j 4 --out build/signoff/groups_metal
 
 ci:
 	@mkdir -p build/ci
@@ -213,6 +217,7 @@ signoff:
 	$(MAKE) --no-print-directory level_signoff || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory x4_signoff || status=1; \
+	$(MAKE) --no-print-directory x4_metal_signoff || status=1; \
 	test $$status -eq 0 && echo "signoff: every configuration and own check passed" || echo "signoff: FAIL"; \
 	exit $$status
 
@@ -282,3 +287,6 @@ include mk/views.mk
 
 # Four-lane derivative
 include mk/x4.mk
+
+# Metal revision of the derivative
+include mk/metal.mk

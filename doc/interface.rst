@@ -562,3 +562,114 @@ apart:
    * - whole register
      - 0x00000803
      - 0x00000A04
+
+Metal revision
+--------------
+
+``canopy_tse_x4_metal`` is the four-lane derivative after a change in the
+metal layers only. It keeps the derivative's cell name, ports, addresses and
+every field that is not listed here, so it replaces the derivative in place.
+``ID`` reads 0x54534502 in the metal revision and 0x54534501 in every other
+revision, so that software can tell them apart. ``RING_CTRL`` of every lane
+gains two bits, with which software captures the event that ends a fault
+window and keeps it as the ring's newest entry.
+
+.. list-table:: ``RING_CTRL`` in the metal revision
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - [0]
+     - ``freeze``
+     - RW
+     - 0
+     - while set, the ring writes no event
+   * - [1]
+     - ``trigger``
+     - RW
+     - 0
+     - while set, the next event that the ring writes sets ``triggered``
+   * - [2]
+     - ``triggered``
+     - RO, write 1 to clear
+     - 0
+     - set by the event that the ring writes while ``trigger`` is set; while
+       set, the ring writes no event
+   * - [31:3]
+     - reserved
+     - RO
+     - 0
+     -
+
+Each event that the checker reports in a ``clk`` cycle is either written to
+the ring or dropped. It is written if ``freeze`` and ``triggered`` are both
+clear in that cycle, and otherwise it is dropped and counted in
+``RING_PTR[31:16]``. A written event that finds ``trigger`` set sets
+``triggered`` from the next cycle on. ``trigger`` does not clear itself, so
+the captured event stays the newest entry, at ``RING_PTR[7:0]`` - 1 modulo
+256, until software clears ``triggered``. Then the next written event
+triggers again unless ``trigger`` was cleared by the same write.
+
+To capture an event, write 0x2 and poll until ``RING_CTRL`` reads with bit 2
+set. Read the entries, then write 0x4 to clear ``triggered`` and disarm, or
+0x6 to arm again. A ``RING_CTRL`` write lands in the core 17 to 22 ``clk``
+cycles after its APB transfer begins, by the phase of ``pclk`` (`The
+bridge`_), and events may come meanwhile. A write that disarms or sets ``freeze`` never undoes a capture
+made in that time, because only a write with bit 2 set clears
+``triggered``.
+
+A ``RING_CTRL`` write takes effect from the cycle after the core executes
+it, so an event in the same cycle sees the bits as they were before the
+write. These are the outcomes where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - write that sets ``freeze``, and an event in the same cycle
+     - the event is written (and triggers if ``trigger`` was set); later
+       events are dropped
+   * - write that clears ``freeze``, and an event in the same cycle
+     - the event is dropped; later events are written
+   * - write that sets ``trigger``, and an event in the same cycle
+     - the event is written without triggering; the next written event
+       triggers
+   * - write that clears ``trigger``, and an event in the same cycle while
+       ``trigger`` is set
+     - the event is written and sets ``triggered``, and ``trigger`` clears
+   * - write with bit 2 set, and an event in the same cycle while
+       ``triggered`` is set
+     - the event is dropped and ``triggered`` clears; the next event is
+       written, and triggers if ``trigger`` is set after the write
+   * - write with bit 2 set, and a triggering event in the same cycle while
+       ``triggered`` is clear
+     - the capture wins: the event is written and ``triggered`` is set
+   * - two events in consecutive cycles while ``trigger`` is set
+     - the first is written and sets ``triggered``; the second is dropped
+       and counted
+   * - ``trigger`` set while ``freeze`` is set
+     - events are dropped and none triggers; the first event written after
+       ``freeze`` clears sets ``triggered``
+   * - ``trigger`` set while ``triggered`` is already set
+     - events stay dropped; once ``triggered`` is cleared, the next written
+       event sets it again
+   * - ``RING_CTRL`` read, and a capture in the cycle in which the core
+       fetches the read
+     - the read returns the bits as they were before the capture; the next
+       read shows ``triggered``
+   * - ``RING_PTR`` write while ``triggered`` is set
+     - clears the wrapped flag and the dropped count as in the base;
+       ``trigger`` and ``triggered`` keep their values
+   * - core reset (``rst_n``) with ``triggered`` set
+     - ``freeze``, ``trigger`` and ``triggered`` clear with the rest of the
+       lane registers, and the ring writes from its first entry again
+   * - APB reset (``presetn``) with ``triggered`` set
+     - ``RING_CTRL`` is a core register and keeps its value, so the ring
+       stays stopped until software clears ``triggered``
+
+A ring read is served while ``triggered`` is set as it is while the ring is
+frozen, because no event is written then.

@@ -987,3 +987,65 @@ box of the middle 96% of the ``pclk`` registers) take a ``pclk`` flop on the
 APB chain, and all others a ``clk`` flop on the ``clk`` chain whose nearest
 register is closest. No chain mixes domains, and a change that takes a
 spare flop into use touches no clock net and no chain.
+
+Metal revision
+--------------
+
+``canopy_tse_x4_metal`` is the derivative with the ring trigger of
+:doc:`interface` (section Metal revision) and an ``ID`` of 0x54534502. Its
+RTL change is a patch in ``eco/``, which make applies to a copy of the
+sources, and the change is made on the derivative's routed layout in the
+metal layers alone, from the spare cells.
+
+In the RTL each lane gains two registers in ``tse_lane_regs`` beside
+``freeze_q``, on the ungated core clock and cleared by the lane's core reset.
+``trigger_q`` loads bit 1 of a ``RING_CTRL`` write in the cycle in which
+``freeze_q`` loads bit 0. ``triggered_q`` is set by a written event while
+``trigger_q`` is set, and cleared by a ``RING_CTRL`` write with bit 2 set, so a
+capture wins over a clear in the same cycle. The ring is stopped through its
+existing freeze input, which the lane registers drive with ``freeze_q |
+triggered_q``, so a triggered ring drops, counts and serves reads exactly as a
+frozen one does. The ring reports each event that it writes on one new output
+(its write term), which the checker passes up as ``ring_written``. No clock
+gate, reset, memory port or port of the block changes.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+After resynthesis only register names match the routed netlist (finding M1 in
+:doc:`design_review`), so the change is written as a delta over nets that the
+layout already has, and not as a copy of changed cones. The delta
+(``eco/metal_delta.sv``) holds, for each lane, the write decode of
+``RING_CTRL``, the next state of the two new registers, one term in front of
+the D pins of ``control_q[1]`` and ``control_q[2]`` (the read data of bits 1
+and 2), and the stop term for the ring's freeze loads, and for the APB slave
+one term in front of each of ``rdata_q[0]`` and ``rdata_q[1]`` for the new
+``ID``. Its ports are bound to layout objects by a table
+(``eco/metal_delta.tsv``): register outputs, nets at D pins, ports, the new
+registers, the pins that move to a new term, and the ring's loads of the
+freeze register, which are the loads whose fan-out reaches only the ring.
+
+The stage runs on the derivative's routed database and adds, removes, moves
+and resizes no cell:
+
+#. Synthesis builds the delta from the spare group's types alone.
+#. Each delta net whose values over 8,192 random register states equal those
+   of a layout net is taken from that net, once both cones are shown to rest
+   on the same register outputs and ports (18 at most) and to agree on every
+   combination of their values. Inputs are read from the nearest proved copy
+   in the layout's buffer trees, so that no register output takes a long new
+   wire.
+#. The cells are counted by type against the free spares within 80 um of
+   their places, and the stage stops with the short type if one runs out.
+   Each new register takes the free spare flop nearest its place. The cells
+   then take spares in turn, those at late pins first, each the free spare of
+   its type nearest, summed over its nets, to the pins already fixed.
+#. The spares' tied inputs and the moved pins are reconnected, the wires of
+   every touched net are removed, and the router routes them again in the
+   existing layout. Fill stays, and the power grid is not touched.
+
+Three terms are placed by hand in the delta, because the ring's drop count and
+the read data arrive late: the stop term takes one cell for each polarity of
+the freeze loads (a NAND2 and an AND2 from the two registers), and each read
+bit passes one NAND2 from the old read data's inverted net, which the layout
+already has.

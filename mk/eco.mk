@@ -3,7 +3,7 @@
 ECO_BASE := $(or $(BUILD),build/flow)
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/stall_*.patch))
 ECO_COPIED := rtl tb tests design.json
 
 .PHONY: eco_src eco_synth eco eco_equiv eco_check

@@ -10,14 +10,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--json", required=True, help="design.json inside the copy")
     parser.add_argument("--prefix", required=True, help="folder of the copy, from the project's root")
+    parser.add_argument("--folder", help="where the copy stands now, if it is to be moved to the prefix")
     args = parser.parse_args()
+    folder = args.folder or args.prefix
 
     with open(args.json) as stream:
         design = json.load(stream)
 
     # Rewrite the RTL and bench files that the copy holds
     def moved(paths):
-        return [os.path.join(args.prefix, path) if os.path.exists(os.path.join(args.prefix, path)) else path
+        return [os.path.join(args.prefix, path) if os.path.exists(os.path.join(folder, path)) else path
                 for path in paths]
 
     design["files"] = moved(design["files"])
