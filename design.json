@@ -63,15 +63,15 @@
       "+test=workload",
       "+test=resets +verilator+rand+reset+2",
       "+test=apb,err_carry +regfile_preload=u_counters:tb/err_carry.hex",
-      "+case=cm_error",
-      "+case=dead_channel",
-      "+case=every_channel",
-      "+case=errors",
-      "+case=frame_pulse",
-      "+case=gmp_edges",
-      "+case=restart",
-      "+case=swap_resize",
-      "+case=trace_basic"
+      "+case=cm_error,cm_error_sharp",
+      "+case=dead_channel,dead_channel_sharp",
+      "+case=every_channel,resync_bits",
+      "+case=errors,errors_sharp",
+      "+case=frame_pulse,frame_pulse_sharp",
+      "+case=gmp_edges,gmp_edges_sharp",
+      "+case=restart,restart_sharp",
+      "+case=swap_resize,swap_resize_sharp",
+      "+case=trace_basic,trace_basic_sharp"
     ]
   },
   "spec": "doc/plan.rst",

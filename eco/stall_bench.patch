@@ -18,18 +18,18 @@
 +      "+test=workload +revision=stall",
        "+test=resets +verilator+rand+reset+2",
        "+test=apb,err_carry +regfile_preload=u_counters:tb/err_carry.hex",
--      "+case=cm_error",
--      "+case=dead_channel",
-+      "+case=trace_basic",
-       "+case=every_channel",
--      "+case=errors",
--      "+case=frame_pulse",
--      "+case=gmp_edges",
--      "+case=restart",
--      "+case=swap_resize",
--      "+case=trace_basic"
-+      "+case=cm_error,dead_channel,frame_pulse,gmp_edges",
-+      "+case=errors,restart,swap_resize",
+-      "+case=cm_error,cm_error_sharp",
+-      "+case=dead_channel,dead_channel_sharp",
++      "+case=trace_basic,trace_basic_sharp",
+       "+case=every_channel,resync_bits",
+-      "+case=errors,errors_sharp",
+-      "+case=frame_pulse,frame_pulse_sharp",
+-      "+case=gmp_edges,gmp_edges_sharp",
+-      "+case=restart,restart_sharp",
+-      "+case=swap_resize,swap_resize_sharp",
+-      "+case=trace_basic,trace_basic_sharp"
++      "+case=cm_error,dead_channel,frame_pulse,gmp_edges,cm_error_sharp,dead_channel_sharp,frame_pulse_sharp,gmp_edges_sharp",
++      "+case=errors,restart,swap_resize,errors_sharp,restart_sharp,swap_resize_sharp",
 +      "+case=stall_mid_frame,stall_consecutive,stall_frame_edges",
 +      "+case=stall_spare,stall_loop,stall_reset",
 +      "+case=stall_swap,stall_resize,stall_restart,stall_restart_other",
@@ -81,21 +81,41 @@
  
 +  `include "canopy_tse_stall.svh"
 +
-   initial begin
+   // both resets between two cases, so that each starts as the model does
+   task automatic next_case();
+     traffic_on = 1'b0;
+@@ -2588,6 +2594,10 @@
+     case_mask.delete();
+     case_cm.delete();
+     case_pulse.delete();
++    case_hold.delete();
++    case_held.delete();
++    case_reads.delete();
++    case_resets.delete();
+     effects.delete();
      for (int lane = 0; lane < LANES; lane++) begin
-       model_reset_lane(lane);
-@@ -2613,7 +2619,7 @@
- 
-     initial_reset();
-     if (case_mode)
--      run_case();
-+      run_cases();
-     else begin
-       // +test= may list several tests, run in turn
-       string name;
+       recv_frames[lane] = 0;
+@@ -2620,10 +2630,17 @@
+       if (i > 0)
+         next_case();
+       case_name = names[i];
++      // The bench's own generator model knows no hold, so it is off in a stall case, whose records check every word.
++      scoreboard_on = !is_stall_case(case_name);
++      fork
++        run_live_reads();
++        run_core_resets();
++      join_none
+       run_case();
+       if (errors > 0)
+         break;
+     end
++    scoreboard_on = 1'b1;
+     if (names.size() > 1)
+       $display("%0d cases run", names.size());
+   endtask
 --- /dev/null
 +++ b/tb/canopy_tse_stall.svh
-@@ -0,0 +1,203 @@
+@@ -0,0 +1,144 @@
 +// Canopy-TSE stall revision cases
 +
 +  // held samples and held output cycles of the running case, by lane and traffic edge
@@ -197,33 +217,6 @@
 +    return name.len() > 6 && name.substr(0, 5) == "stall_";
 +  endfunction
 +
-+  // both resets between two cases, so that each starts as the model does
-+  task automatic next_case();
-+    traffic_on = 1'b0;
-+    case_checking = 1'b0;
-+    case_expect.delete();
-+    case_mask.delete();
-+    case_cm.delete();
-+    case_pulse.delete();
-+    case_hold.delete();
-+    case_held.delete();
-+    case_reads.delete();
-+    case_resets.delete();
-+    effects.delete();
-+    for (int lane = 0; lane < LANES; lane++) begin
-+      recv_frames[lane] = 0;
-+      for (int c = 0; c < CHANNELS; c++) begin
-+        cm_seen[lane][c] = '0;
-+        cm_prev[lane][c] = '0;
-+      end
-+    end
-+    wait_clk(8);
-+    pulse_reset(1'b1, 1'b1, 64, 4);
-+    wait_pclk(3);
-+    wait_core_ready();
-+    wait_clk(140);
-+  endtask
-+
 +  // issue the reads of the L and LE records, each at its traffic edge
 +  // The case spaces them from the live writes, so that one APB transfer runs at a time.
 +  task automatic run_live_reads();
@@ -266,36 +259,4 @@
 +      $display("case %s: rst_n low at traffic edges %0d to %0d", case_name, case_resets[i].first,
 +               case_resets[i].first + case_resets[i].count - 1);
 +    end
-+  endtask
-+
-+  // run the cases that +case= names, one or several separated by commas
-+  task automatic run_cases();
-+    string names[$];
-+    string list;
-+    int from;
-+    list = case_name;
-+    from = 0;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list[i] == ",") begin
-+        if (i > from)
-+          names.push_back(list.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+    foreach (names[i]) begin
-+      if (i > 0)
-+        next_case();
-+      case_name = names[i];
-+      // The bench's own generator model knows no hold, so it is off in a stall case, whose records check every word.
-+      scoreboard_on = !is_stall_case(case_name);
-+      fork
-+        run_live_reads();
-+        run_core_resets();
-+      join_none
-+      run_case();
-+      if (errors > 0)
-+        break;
-+    end
-+    scoreboard_on = 1'b1;
-+    if (names.size() > 1)
-+      $display("%0d cases run", names.size());
 +  endtask

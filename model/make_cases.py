@@ -20,6 +20,7 @@ from tse_model import (  # noqa: E402
     DEFERRED_READ_LIMIT, GEN_LATENCY, SEED, SHADOW_CAL, SLOTS, STATUS, STATUS_CHK_RATE_ERROR, STATUS_GEN_RATE_ERROR,
     STATUS_PULSE_OVERRUN, SWAP, SYNC_LOSS_COUNT, ZERO_SEED_STATE, HELD_WORD, Engine, Loopback, ModelError,
     pack_rate, payload_mask, prbs_jump, rate_value,
+    CHK_RING_DELAY, METAL_ID_VALUE, RING_ENTRIES, RING_FREEZE, RING_TRIGGER, RING_TRIGGERED,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -54,13 +55,15 @@ def calendar_words(calendar, frame_words):
 
 
 class Scenario:
-    def __init__(self, name, title, seed, delay, lanes=LANES):
-        self.name = name
+    def __init__(self, name, title, seed, delay, lanes=LANES, sharp=False):
+        self.name = name + "_sharp" if sharp else name
         self.title = title
         self.seed = seed
         self.random = random.Random(seed)
         self.delay = delay
         self.lanes = lanes
+        # The cases beyond three lanes, and the base's _sharp variants, drive every lane and take the sharper tests.
+        self.sharp = sharp or lanes != LANES
         self.traffic = None
         self.setup = []
         self.pulses = set()
@@ -73,6 +76,9 @@ class Scenario:
         self.stall = False
         self.holds = set()
         self.resets = []
+        self.metal = False
+        self.pinned = set()
+        self.apb_resets = []
 
     # setup
 
@@ -155,7 +161,9 @@ class Scenario:
         assert all(cycle + LANDING_MAX < self.traffic for cycle, _, _ in self.writes)
 
         # core resets away from accesses and pulses, which the lanes would drop
-        assert self.stall or not self.resets
+        assert self.stall or self.metal or not self.resets
+        if self.metal:
+            metal_schedule(self)
         for first, count in self.resets:
             assert count >= 32 and first + count + RESET_QUIET < self.traffic, (first, count)
             for cycle in ordered:
@@ -197,7 +205,7 @@ def simulate(scenario, landing=None, chk_fill=None):
     traffic = scenario.traffic
     if landing is None:
         landing = lambda index: LANDING  # noqa: E731
-    engine = Engine(lanes=scenario.lanes, chk_fill=chk_fill, stall=scenario.stall)
+    engine = Engine(lanes=scenario.lanes, chk_fill=chk_fill, stall=scenario.stall, metal=scenario.metal)
     for addr, data in scenario.setup:
         if not engine.write(addr, data):
             raise ModelError(f"{scenario.name}: setup write {addr:#06x} refused")
@@ -205,7 +213,8 @@ def simulate(scenario, landing=None, chk_fill=None):
     # accesses by landing edge, served in order
     landed = {}
     for index, (cycle, addr, data) in enumerate(sorted(scenario.writes)):
-        landed.setdefault(cycle + landing(index), []).append((cycle, addr, data))
+        delay = PINNED_LANDING if (cycle, addr, data) in scenario.pinned else landing(index)
+        landed.setdefault(cycle + delay, []).append((cycle, addr, data))
     for index, (cycle, addr) in enumerate(sorted(scenario.live_reads), len(scenario.writes)):
         landed.setdefault(cycle + landing(index), []).append((cycle, addr, None))
     queue = []
@@ -213,7 +222,10 @@ def simulate(scenario, landing=None, chk_fill=None):
 
     loopback = Loopback(engine, scenario.delay)
     core_low = scenario.core_low()
+    apb_low = {cycle for first, count in scenario.apb_resets for cycle in range(first, first + count)}
     for cycle in range(traffic + DRAIN):
+        if cycle in apb_low:
+            engine.apb_reset()
         in_traffic = cycle < traffic
         pulse = in_traffic and cycle in scenario.pulses
         loopback.run_edge(cycle, pulse,
@@ -299,14 +311,18 @@ def write_case(scenario, result, directory):
     # Name the lane count only where it is not the base's, so that the base cases stay as released.
     if scenario.lanes != LANES:
         lines.append(f"LANES {scenario.lanes}")
+    if scenario.metal:
+        lines.append("REVISION metal")
     lines += [f"W {addr:x} {data:x}" for addr, data in scenario.setup]
     lines += [f"P {cycle}" for cycle in sorted(scenario.pulses)]
-    lines += [f"A {cycle} {addr:x} {data:x}" for cycle, addr, data in sorted(scenario.writes)]
+    lines += [f"{'AP' if (cycle, addr, data) in scenario.pinned else 'A'} {cycle} {addr:x} {data:x}"
+              for cycle, addr, data in sorted(scenario.writes)]
     lines += [f"L {cycle} {addr:x} {data:x}" if ok else f"LE {cycle} {addr:x}" for cycle, addr, ok, data in result.live]
     lines += [f"X {lane:x} {cycle} {mask:032x}" for (lane, cycle), mask in sorted(scenario.masks.items())]
     lines += [f"C {lane:x} {cycle} {cm:x}" for (lane, cycle), cm in sorted(scenario.cm_overrides.items())]
     lines += [f"H {lane:x} {first} {count}" for lane, first, count in hold_runs(scenario.holds)]
     lines += [f"N {first} {count}" for first, count in scenario.resets]
+    lines += [f"Q {first} {count}" for first, count in scenario.apb_resets]
     samples = result.samples()
     held = {(lane, cycle) for lane, sampled in enumerate(samples)
             for cycle, word in sampled.items() if word == HELD_WORD and cycle < scenario.traffic}
@@ -418,17 +434,17 @@ def common_reads(scenario, lane, channels, frame_count=True):
 
 
 def lanes_driven(scenario, released):
-    """The lanes that a case drives: the first released of them at three lanes, and every lane beyond.
+    """The lanes that a case drives: the first released of them in a released three-lane case, else every lane.
 
-    Only the three-lane cases leave lanes idle, so that they stay as they were released.
+    Only the released three-lane cases leave lanes idle, so that they stay as they were released.
     """
-    return list(range(released if scenario.lanes == LANES else scenario.lanes))
+    return list(range(scenario.lanes if scenario.sharp else released))
 
 
 # scenarios
 
-def trace_basic(lanes=LANES):
-    scenario = Scenario("trace_basic", "every lane with mixed rates in clean loopback", 101, 3, lanes)
+def trace_basic(lanes=LANES, sharp=False):
+    scenario = Scenario("trace_basic", "every lane with mixed rates in clean loopback", 101, 3, lanes, sharp)
     rng = scenario.random
     period = 161
 
@@ -458,6 +474,10 @@ def trace_basic(lanes=LANES):
     calendar[15] = 10
     for slot in range(30, 40):
         calendar[slot] = 11
+
+    # In the base's sharper case lane 2 also writes slot 78 last, as lane 3 does at four lanes.
+    if scenario.sharp and lanes == 3:
+        calendar[78] = 10
     words = calendar_words(calendar, 100)
     rates = random_rates(rng, words)
     rates[9] = (13, 0xA000)
@@ -525,8 +545,9 @@ def trace_basic(lanes=LANES):
     return scenario, check
 
 
-def gmp_edges(lanes=LANES):
-    scenario = Scenario("gmp_edges", "GMP limits: W = 1, q = 16, Cm_base + 1 = 16W, over the limit", 202, 2, lanes)
+def gmp_edges(lanes=LANES, sharp=False):
+    scenario = Scenario("gmp_edges", "GMP limits: W = 1, q = 16, Cm_base + 1 = 16W, over the limit", 202, 2, lanes,
+                        sharp)
     period = 81
 
     # lane 0: settings at the limit, all legal
@@ -609,8 +630,8 @@ def gmp_edges(lanes=LANES):
     return scenario, check
 
 
-def swap_resize(lanes=LANES):
-    scenario = Scenario("swap_resize", "live resize across a calendar swap with staged rates", 303, 3, lanes)
+def swap_resize(lanes=LANES, sharp=False):
+    scenario = Scenario("swap_resize", "live resize across a calendar swap with staged rates", 303, 3, lanes, sharp)
     period = 161
     first_pulse = 2
     old_calendar = [None] * SLOTS
@@ -659,11 +680,11 @@ def swap_resize(lanes=LANES):
 
     frames = max(accept.values()) + 5
 
-    # Four lanes then write checker rates that meet the staged rate on the write port at a received frame start,
-    # where they must wait a cycle. Each lane arms its staging in turn, and its write is issued 17 to 24 edges before
-    # the frame start that takes the staging, which spans the delay of the crossing.
+    # The sharper cases then write checker rates that meet the staged rate on the write port at a received frame
+    # start, where they must wait a cycle. Each lane arms its staging in turn, and its write is issued 17 to 24 edges
+    # before the frame start that takes the staging, which spans the delay of the crossing.
     attempts = []
-    if lanes != LANES:
+    if scenario.sharp:
         def received_edge(frame):
             return frame_start_edge(first_pulse, period, frame) + GEN_LATENCY + 1 + scenario.delay
 
@@ -721,8 +742,8 @@ def swap_resize(lanes=LANES):
     return scenario, check
 
 
-def restart(lanes=LANES):
-    scenario = Scenario("restart", "generator restarts of live channels at full load", 404, 3, lanes)
+def restart(lanes=LANES, sharp=False):
+    scenario = Scenario("restart", "generator restarts of live channels at full load", 404, 3, lanes, sharp)
     period = 161
     first_pulse = 2
     calendar = [None] * SLOTS
@@ -756,7 +777,7 @@ def restart(lanes=LANES):
         seed = seeds[lane]
         low = new_rates[lane] & MASK32
         high = new_rates[lane] >> 32
-        if lanes == LANES:
+        if not scenario.sharp:
             return [
                 # one request taken at the next frame
                 (4, 30, RESTART, 0x100 | 50),
@@ -770,8 +791,9 @@ def restart(lanes=LANES):
                 (11, 20, GEN_RATE + 8 * 14, low), (11, 100, GEN_RATE + 8 * 14 + 4, high),
             ]
 
-        # Four lanes at full load take the same requests in five frames a lane, one lane after the other, so that
-        # the case file stays within its size. The new seed lands after channel 12's restart has taken the old one.
+        # The sharper cases drive every lane at full load and take the same requests in five frames a lane, one lane
+        # after the other, so that the case file stays within its size. The new seed lands after channel 12's restart
+        # has taken the old one.
         first = 4 + 5 * lane
         return [
             (first, 10, RESTART, 0x100 | 50), (first, 90, RESTART, 0x100 | 11),
@@ -801,9 +823,9 @@ def restart(lanes=LANES):
     scenario.pulse_train(first_pulse, period, frames)
     scenario.traffic = first_pulse + (frames - 1) * period + 2 + 160 + 8 + 3 + SETTLE + 20
 
-    # Four lanes also read each ring's newest six events, which come from frames 16 and later on lanes 2 and 3.
+    # The sharper cases also read each ring's newest six events, which come from frames 16 and later on the last lanes.
     newest = {}
-    if lanes != LANES:
+    if scenario.sharp:
         plain = simulate(scenario)
         newest = {lane: plain.lane(lane).ring_ptr for lane in driven}
 
@@ -839,11 +861,16 @@ def restart(lanes=LANES):
             check_gmp(result, lane, channels, range(3, frames + 1))
             print(f"  lane {lane}: restarts taken at frames {restarts[50][1]}, {restarts[3][1]}, {restarts[11][1]}, "
                   f"{restarts[13][1]}; {result.lane(lane).ring_ptr} ring events")
+
+        # the newest events of the last lane carry a frame number with bit 4 set
+        if newest:
+            ring = result.lane(driven[-1]).ring
+            assert any(ring[index] >> 32 & 0x10 for index in range(newest[driven[-1]] - 6, newest[driven[-1]]))
     return scenario, check
 
 
-def errors(lanes=LANES):
-    scenario = Scenario("errors", "injected errors, sync loss and regain, event ring", 505, 4, lanes)
+def errors(lanes=LANES, sharp=False):
+    scenario = Scenario("errors", "injected errors, sync loss and regain, event ring", 505, 4, lanes, sharp)
     period = 161
     first_pulse = 2
 
@@ -963,8 +990,8 @@ def errors(lanes=LANES):
     return scenario, check, plain
 
 
-def cm_error(lanes=LANES):
-    scenario = Scenario("cm_error", "a corrupted received Cm at a channel's first word", 606, 2, lanes)
+def cm_error(lanes=LANES, sharp=False):
+    scenario = Scenario("cm_error", "a corrupted received Cm at a channel's first word", 606, 2, lanes, sharp)
     period = 81
     first_pulse = 2
     calendar = [None] * SLOTS
@@ -1033,8 +1060,8 @@ def cm_error(lanes=LANES):
     return scenario, check, plain
 
 
-def dead_channel(lanes=LANES):
-    scenario = Scenario("dead_channel", "constant received payload never enters sync, seed 0", 707, 2, lanes)
+def dead_channel(lanes=LANES, sharp=False):
+    scenario = Scenario("dead_channel", "constant received payload never enters sync, seed 0", 707, 2, lanes, sharp)
     period = 81
     first_pulse = 2
     calendar = [None] * SLOTS
@@ -1105,8 +1132,8 @@ def dead_channel(lanes=LANES):
     return scenario, check, plain
 
 
-def frame_pulse(lanes=LANES):
-    scenario = Scenario("frame_pulse", "pending, overrun and missing frame pulses", 808, 2, lanes)
+def frame_pulse(lanes=LANES, sharp=False):
+    scenario = Scenario("frame_pulse", "pending, overrun and missing frame pulses", 808, 2, lanes, sharp)
     calendar = [None] * SLOTS
     calendar[0] = 1
     calendar[1] = 1
@@ -1121,11 +1148,11 @@ def frame_pulse(lanes=LANES):
         lane_rates = {ch: (per_word[ch][0] * words[ch] + words[ch] // 3, per_word[ch][1]) for ch in words}
         scenario.program_lane(lane, length, calendar, lane_rates, seed=0x1111111 * (lane + 1))
 
-    # At four lanes the setup only enables the lanes, so that two pulses reach them a few hundred edges after the core
-    # reset, where a frame control that its reset left busy would still hold off a frame. The lanes send idle frames,
-    # take the rest of their setup during traffic, and then the released pulses follow.
+    # In the sharper cases the setup only enables the lanes, so that two pulses reach them a few hundred edges after
+    # the core reset, where a frame control that its reset left busy would still hold off a frame. The lanes send idle
+    # frames, take the rest of their setup during traffic, and then the released pulses follow.
     shift = 0
-    if lanes != LANES:
+    if scenario.sharp:
         later = [(addr, data) for addr, data in scenario.setup if addr % LANE_WINDOW != CTRL]
         scenario.setup = [(addr, data) for addr, data in scenario.setup if addr % LANE_WINDOW == CTRL]
         scenario.pulse_train(2, 150, 2)
@@ -1168,15 +1195,15 @@ def frame_pulse(lanes=LANES):
     return scenario, check
 
 
-def every_channel(lanes=LANES):
+def every_channel(lanes=LANES, sharp=False):
     scenario = Scenario("every_channel", "all 128 channels of every lane through sync, two swaps, frozen rings",
-                        909, 2, lanes)
+                        909, 2, lanes, sharp)
     rng = scenario.random
     period = 81
     first_pulse = 2
 
     # calendar A: Cm errors in frames 8 and 9, then a frame for each resync of each lane and one for each lane's freeze
-    resyncs = 1 if lanes == LANES else 2
+    resyncs = 2 if scenario.sharp else 1
     resync_a = 10
     freeze_a = resync_a + resyncs * lanes
     masked_a = freeze_a + lanes
@@ -1244,12 +1271,12 @@ def every_channel(lanes=LANES):
 
     def resync_channels(plan):
         """The channels of calendar A that a lane resyncs."""
-        if lanes == LANES:
+        if not scenario.sharp:
             return [plan["a"][70]]
 
-        # Four lanes take two channels whose neighbours one bit away lie outside calendar A, with their sync flags
-        # still clear, for as many channel bits as they can, so that a resync that looks up another channel's flag
-        # shows in the sync loss count.
+        # The sharper cases take two channels whose neighbours one bit away lie outside calendar A, with their sync
+        # flags still clear, for as many channel bits as they can, so that a resync that looks up another channel's
+        # flag shows in the sync loss count.
         outside = set(range(128)) - set(plan["a"])
         chosen = []
         missing = set(range(7))
@@ -1358,6 +1385,55 @@ def every_channel(lanes=LANES):
         print(f"  every channel of {lanes} lanes in sync, {result.lane(0).sync_loss_count} losses a lane, "
               f"8 events dropped")
     return scenario, check, plain
+
+
+def resync_bits():
+    scenario = Scenario("resync_bits", "resyncs of channels 127 and 0, whose neighbours one bit away stay idle", 910, 2)
+    period = 81
+    first_pulse = 2
+
+    # Channels 127 and 0 run with others that differ from both in at least two bits, so that a resync whose flag
+    # lookup takes a channel one bit away finds a flag that never rose and counts no loss.
+    neighbours = {ch ^ 1 << bit for ch in (0, 127) for bit in range(7)}
+    others = [ch for ch in range(1, 127) if ch not in neighbours]
+    for lane in range(LANES):
+        chosen = scenario.random.sample(others, 6)
+        calendar = [None] * SLOTS
+        for slot in range(0, 8):
+            calendar[slot] = 127
+        for slot in range(40, 46):
+            calendar[slot] = 0
+        for index, ch in enumerate(chosen):
+            for slot in range(10 + 5 * index, 13 + 5 * index):
+                calendar[slot] = ch
+        words = calendar_words(calendar, 80)
+        scenario.program_lane(lane, 80, calendar, random_rates(scenario.random, words), seed=0x3A3A3A3 + lane)
+
+    # one resync a frame, channel 127 and then channel 0 of each lane in turn
+    frames = 4 + 2 * LANES + 3
+    scenario.pulse_train(first_pulse, period, frames)
+    for lane in range(LANES):
+        for index, ch in enumerate((127, 0)):
+            scenario.write_at(frame_start_edge(first_pulse, period, 4 + 2 * lane + index) + 5, lane, RESTART,
+                              0x200 | ch)
+    scenario.traffic = frame_start_edge(first_pulse, period, frames) + 80 + 8 + 2 + SETTLE + 20
+
+    for lane in range(LANES):
+        channels = sorted(scenario.plans[lane]["words"])
+        common_reads(scenario, lane, channels)
+        for ch in (0, 127):
+            scenario.read_entry(lane, CHK_STATE + 8 * ch)
+
+    def check(result):
+        for lane in range(LANES):
+            model = result.lane(lane)
+            for ch in (0, 127):
+                assert [flag for _, flag in sync_changes(result, lane, ch)] == [1, 0, 1], (lane, ch)
+            assert model.sync_loss_count == 2, (lane, model.sync_loss_count)
+            assert all(model.in_sync[ch] for ch in scenario.plans[lane]["words"]), lane
+            assert not any(model.in_sync[ch] for ch in neighbours), lane
+        print(f"  channels 127 and 0 of {LANES} lanes resynced and regained, 2 losses a lane")
+    return scenario, check
 
 
 # stall revision
@@ -2443,6 +2519,474 @@ STALL_BUILDERS = [stall_mid_frame, stall_consecutive, stall_frame_edges, stall_s
                   stall_software, stall_restart_other, stall_commit, stall_reset]
 
 
+
+# metal revision
+
+# The metal bench aligns the setup edge of a pinned write (record AP) with clk, so the write lands exactly this many
+# edges after its issue edge. An unpinned write lands anywhere up to the latest landing of the reruns.
+PINNED_LANDING = 23
+LANDING_RANGE = 70
+APB_RESET_LENGTH = 40
+
+
+def ring_edge(scenario, entry):
+    """Edge at which the event of a word errored on its way back reaches the ring."""
+    return received_cycle(scenario, entry) + CHK_RING_DELAY
+
+
+def metal_schedule(scenario):
+    """Check what a metal case adds to the schedule: its pinned writes and its APB resets."""
+    assert scenario.metal and scenario.pinned <= set(scenario.writes)
+    accesses = [cycle for cycle, _, _ in scenario.writes] + [cycle for cycle, _ in scenario.live_reads]
+    for first, count in scenario.apb_resets:
+        assert count >= 8 and first + count + RESET_QUIET < scenario.traffic, (first, count)
+        for cycle in accesses:
+            assert not first - WRITE_SPACING < cycle < first + count + RESET_QUIET, \
+                f"{scenario.name}: access at {cycle} meets the APB reset at {first}"
+
+
+class MetalPlan:
+    """Lay out the register accesses and errored words of a metal case, in APB order.
+
+    The words come from a run without errors. An unpinned access keeps its lane free of events over the whole
+    landing range, so that every rerun gives the same result. A pinned write meets one event at a chosen offset
+    from its landing.
+    """
+
+    def __init__(self, scenario, plain, channels, start):
+        self.scenario = scenario
+        self.channels = channels
+        self.words = {}
+        for lane, owned in channels.items():
+            entries = [entry for entry in plain.lane(lane).gen_trace
+                       if entry["channel"] in owned and entry["frame"] >= 3 and entry["bytes"] >= 4]
+            self.words[lane] = sorted((ring_edge(scenario, entry), entry["edge"], entry) for entry in entries)
+        self.busy = {lane: start for lane in channels}
+        self.next_access = start
+        self.errored = {lane: [] for lane in channels}
+
+    def word_after(self, lane, edge, channel=None, followed=False):
+        """The lane's first word whose event would come after edge, if asked with a word in the next edge."""
+        words = self.words[lane]
+        for index, (ring, _, entry) in enumerate(words):
+            if ring <= edge or channel is not None and entry["channel"] != channel:
+                continue
+            if not followed or index + 1 < len(words) and words[index + 1][0] == ring + 1:
+                return ring, entry
+        raise ModelError(f"{self.scenario.name}: lane {lane} has no word after edge {edge}")
+
+    def error(self, lane, entry):
+        """Flip one to three payload bits of a word, so that its event has its own errored-bit count."""
+        bits = 1 + len(self.errored[lane]) % 3
+        mask = sum(1 << (127 - 5 * index) for index in range(bits))
+        assert mask & payload_mask(entry["bytes"]) == mask
+        self.scenario.masks[(lane, received_cycle(self.scenario, entry))] = mask
+        self.errored[lane].append(entry)
+        self.busy[lane] = max(self.busy[lane], ring_edge(self.scenario, entry))
+
+    def probe(self, lane, count=1, channel=None):
+        """Error the lane's next words, which show the state that the last access left."""
+        for _ in range(count):
+            _, entry = self.word_after(lane, self.busy[lane], channel)
+            self.error(lane, entry)
+
+    def access(self, lane):
+        cycle = max(self.next_access, self.busy[lane])
+        self.next_access = cycle + WRITE_SPACING
+        self.busy[lane] = cycle + LANDING_RANGE
+        return cycle
+
+    def write(self, lane, data, offset=RING_CTRL):
+        cycle = self.access(lane)
+        self.scenario.write_at(cycle, lane, offset, data)
+        return cycle
+
+    def read(self, lane, offset=RING_CTRL):
+        self.scenario.read_at(self.access(lane), lane, offset)
+
+    def read_newest(self, lane, result):
+        """Read the ring's newest entry, whose index a run of the case so far gives."""
+        newest = (result.lane(lane).ring_ptr - 1) % RING_ENTRIES
+        self.read(lane, RING + 8 * newest)
+        self.read(lane, RING + 8 * newest + 4)
+
+    def meet(self, lane, data, offset=0, probes=1, followed=False):
+        """A pinned RING_CTRL write landing offset edges after an event, with probes after both.
+
+        With followed set the first probe comes in the edge after the event.
+        """
+        earliest = max(self.next_access + PINNED_LANDING - offset, self.busy[lane] + 1, self.busy[lane] + 1 - offset)
+        ring, entry = self.word_after(lane, earliest - 1, followed=followed)
+        cycle = ring + offset - PINNED_LANDING
+        self.next_access = cycle + WRITE_SPACING
+        self.scenario.write_at(cycle, lane, RING_CTRL, data)
+        self.scenario.pinned.add((cycle, address(lane, RING_CTRL), data))
+        self.error(lane, entry)
+        self.busy[lane] = max(ring, ring + offset)
+        self.probe(lane, probes)
+        return ring
+
+    def events(self, result, lane):
+        """Count the errored words that the lane's checker counted, which must be every one of them."""
+        counted = {entry["edge"] for entry in result.lane(lane).chk_trace if entry["counted"] and entry["errors"]}
+        sent = {received_cycle(self.scenario, entry) for entry in self.errored[lane]}
+        assert sent <= counted, f"lane {lane}: errored words at {sorted(sent - counted)} were not counted"
+        return len(sent)
+
+    def end(self, first_pulse, period):
+        """Keep the pulses that the plan needs and end the traffic after their frames."""
+        last = max(max(self.busy.values()), self.next_access)
+        frames = (last - first_pulse) // period + 2
+        self.scenario.pulses = {cycle for cycle in self.scenario.pulses if cycle < first_pulse + frames * period}
+        self.scenario.traffic = frame_start_edge(first_pulse, period, frames) + 80 + 8 + self.scenario.delay + \
+            SETTLE + 20
+
+
+def metal_lanes(scenario, spacing, seeds):
+    """Program every lane with channel A in every spacing-th slot and channel B beside its slots 0 and 40."""
+    channels = {}
+    for lane in range(scenario.lanes):
+        first, second = 16 + 9 * lane, 90 + 5 * lane
+        calendar = [None] * SLOTS
+        for slot in range(0, SLOTS, spacing):
+            calendar[slot] = first
+        calendar[1] = calendar[41] = second
+        words = calendar_words(calendar, 80)
+        scenario.program_lane(lane, 80, calendar, random_rates(scenario.random, words, low=6), seed=seeds[lane])
+        channels[lane] = (first, second)
+    return channels
+
+
+def metal_reads(scenario, channels, newest=8):
+    for lane in range(scenario.lanes):
+        common_reads(scenario, lane, channels[lane])
+        scenario.read(lane, RING_CTRL)
+        for index in range(newest):
+            scenario.read_entry(lane, RING + 8 * index)
+
+
+def metal_meet(lanes=4):
+    scenario = Scenario("metal_meet", "RING_CTRL writes pinned to the edge of an event, every field on every lane",
+                        1201, 3, lanes)
+    scenario.metal = True
+    channels = metal_lanes(scenario, 4, (0x1A2B3C4, 0x2B3C4D5, 0x3C4D5E6, 0x4D5E6F7))
+    scenario.pulse_train(2, 80, 80)
+    scenario.traffic = frame_start_edge(2, 80, 80) + 200
+    plain = simulate(scenario)
+
+    # Channel B, which follows the events of channel A, sends two words a frame and enters sync in frame 5.
+    plan = MetalPlan(scenario, plain, channels, frame_start_edge(2, 80, 6))
+
+    # Every write here is pinned, because whether it lands before, at or after its event is the outcome under test.
+    # Even lanes and odd lanes take each step with other values, so that every lane meets each outcome and each
+    # value meets its event on two lanes.
+    def steps(lane):
+        odd = lane % 2
+        return [
+            # trigger set: the event is written, and the next one triggers
+            lambda: plan.meet(lane, RING_TRIGGER, probes=2, followed=True),
+            # bit 2 with triggered set: the event is dropped, and the next one is written (and triggers if armed)
+            lambda: plan.meet(lane, RING_TRIGGERED if odd else RING_TRIGGERED | RING_TRIGGER, probes=2,
+                              followed=True),
+            lambda: plan.write(lane, RING_TRIGGER if odd else RING_TRIGGERED | RING_TRIGGER),
+            # trigger cleared: the event is written and triggers
+            lambda: plan.meet(lane, 0, followed=True),
+            lambda: plan.read(lane),
+            lambda: plan.write(lane, RING_TRIGGERED | RING_TRIGGER),
+            # bit 2 with a capture in the same edge: the capture wins
+            lambda: plan.meet(lane, RING_TRIGGERED | RING_TRIGGER if odd else RING_TRIGGERED, followed=True),
+            lambda: plan.write(lane, RING_TRIGGERED | RING_TRIGGER if odd else RING_TRIGGERED),
+            # freeze set: the event is written, and triggers on the odd lanes
+            lambda: plan.meet(lane, RING_FREEZE | RING_TRIGGER if odd else RING_FREEZE, followed=True),
+            lambda: plan.read(lane),
+            lambda: plan.write(lane, RING_FREEZE | RING_TRIGGER | RING_TRIGGERED) if odd else None,
+            # freeze cleared: the event is dropped, and the next ones are written (the first triggers if armed)
+            lambda: plan.meet(lane, RING_TRIGGER if odd else 0, probes=2, followed=True),
+        ]
+
+    rounds = [steps(lane) for lane in range(lanes)]
+    for index in range(len(rounds[0])):
+        for lane in [(lane + index) % lanes for lane in range(lanes)]:
+            rounds[lane][index]()
+    plan.end(2, 80)
+    scenario.reads.append(GLOBAL_ID)
+    metal_reads(scenario, channels)
+
+    def check(result):
+        for lane in range(lanes):
+            model = result.lane(lane)
+            events = plan.events(result, lane)
+            written = 8
+            assert (model.ring_ptr, model.ring_dropped) == (written, events - written), (lane, model.ring_ptr)
+            assert model.ring_ctrl == (0x6 if lane % 2 else 0x0), (lane, model.ring_ctrl)
+        # trigger cleared leaves triggered alone, and freeze set leaves it on the odd lanes
+        live = {}
+        for _, addr, ok, value in result.live:
+            live.setdefault(addr // LANE_WINDOW, []).append(value)
+        assert all(live[lane] == [0x4, 0x7 if lane % 2 else 0x1] for lane in range(lanes)), live
+        assert result.read_value(GLOBAL_ID) == METAL_ID_VALUE
+        print(f"  {len(scenario.pinned)} pinned writes, each lane's ring at 8 with "
+              f"{result.lane(0).ring_dropped} events dropped")
+    return scenario, check
+
+
+def metal_disarm(lanes=4):
+    scenario = Scenario("metal_disarm", "a disarm or a freeze issued at the edge of the capture, and landing around it",
+                        1202, 2, lanes)
+    scenario.metal = True
+    channels = metal_lanes(scenario, 4, (0x5A1B2C3, 0x6B2C3D4, 0x7C3D4E5, 0x0D4E5F6))
+    scenario.pulse_train(2, 80, 80)
+    scenario.traffic = frame_start_edge(2, 80, 80) + 200
+    plain = simulate(scenario)
+    plan = MetalPlan(scenario, plain, channels, frame_start_edge(2, 80, 4))
+
+    # The even lanes disarm with 0x0 and the odd ones freeze with 0x1, issued at the edge of the capture, so that
+    # the write lands after it at any landing, with events both inside and beyond the landing range.
+    def disarm(lane):
+        return RING_FREEZE if lane % 2 else 0
+
+    captures = {}
+    for lane in range(lanes):
+        plan.write(lane, RING_TRIGGER)
+    for lane in range(lanes):
+        ring, entry = plan.word_after(lane, max(plan.busy[lane], plan.next_access - 1))
+        scenario.write_at(ring, lane, RING_CTRL, disarm(lane))
+        plan.next_access = ring + WRITE_SPACING
+        plan.error(lane, entry)
+        captures[lane] = entry
+        plan.probe(lane, 3)
+        plan.busy[lane] = max(plan.busy[lane], ring + LANDING_RANGE)
+        plan.probe(lane, 1)
+
+    # software polls, reads the newest entry while the ring is stopped, and clears triggered
+    stopped = simulate(scenario)
+    for lane in range(lanes):
+        plan.read(lane)
+        plan.read_newest(lane, stopped)
+    for lane in range(lanes):
+        plan.write(lane, RING_TRIGGERED)
+        plan.probe(lane, 2)
+
+    # then pinned writes, one or two edges before a capture on each lane and as many after it in the other turn
+    offsets = (-1, 1, -2, 2)
+    for turn in range(2):
+        for lane in range(lanes):
+            plan.write(lane, RING_TRIGGER)
+            plan.meet(lane, disarm(lane + turn), offsets[lane] * (1 - 2 * turn), probes=2)
+        for lane in range(lanes):
+            plan.write(lane, RING_TRIGGERED)
+            plan.probe(lane)
+    plan.end(2, 80)
+    metal_reads(scenario, channels, newest=0)
+    final = simulate(scenario)
+    for lane in range(lanes):
+        for index in range(final.lane(lane).ring_ptr):
+            scenario.read_entry(lane, RING + 8 * index)
+
+    def check(result):
+        for lane in range(lanes):
+            plan.events(result, lane)
+        live = {}
+        for _, addr, _, value in result.live:
+            live.setdefault(addr // LANE_WINDOW, []).append(value)
+        for lane in range(lanes):
+            entry = captures[lane]
+            stored = (live[lane][2] << 32) | live[lane][1]
+            assert live[lane][0] == RING_TRIGGERED | disarm(lane), (lane, live[lane])
+            assert stored & 0x7F00 == entry["channel"] << 8 and stored & 0xFF == 1 + plan.errored[lane].index(entry) % 3
+        print("  captures kept through the disarm on every lane: " +
+              ", ".join(f"lane {lane} entry {(live[lane][2] << 32 | live[lane][1]):#x}" for lane in range(lanes)))
+    return scenario, check
+
+
+def error_pair(plan, lane, first, second):
+    """Error two words of the lane whose events reach the ring in consecutive edges, of the given channels in turn."""
+    words = plan.words[lane]
+    for (ring, _, entry), (following, _, other) in zip(words, words[1:]):
+        if ring > plan.busy[lane] and following == ring + 1 and (entry["channel"], other["channel"]) == (first, second):
+            plan.error(lane, entry)
+            plan.error(lane, other)
+            return
+    raise ModelError(f"{plan.scenario.name}: lane {lane} has no pair of channels {first} and {second}")
+
+
+def metal_trigger(lanes=4):
+    scenario = Scenario("metal_trigger", "events in consecutive edges, trigger set while frozen or triggered, "
+                        "ring pointer writes while triggered", 1203, 3, lanes)
+    scenario.metal = True
+    channels = metal_lanes(scenario, 2, (0x1122334, 0x2233445, 0x3344556, 0x4455667))
+    scenario.pulse_train(2, 80, 80)
+    scenario.traffic = frame_start_edge(2, 80, 80) + 200
+    plain = simulate(scenario)
+    plan = MetalPlan(scenario, plain, channels, frame_start_edge(2, 80, 4))
+
+    # wrap every ring, seven errored words of channel A in each eight, so that it stays in sync
+    for lane in range(lanes):
+        first = channels[lane][0]
+        for index in range(300):
+            ring, entry = plan.word_after(lane, plan.busy[lane], first)
+            if index % 8 == 7:
+                plan.busy[lane] = ring
+            else:
+                plan.error(lane, entry)
+    wrap = {lane: len(plan.errored[lane]) for lane in range(lanes)}
+
+    def armed(lane):
+        # two events in consecutive edges while armed, channel A first on the even lanes
+        first, second = channels[lane] if lane % 2 == 0 else reversed(channels[lane])
+        yield lambda: plan.write(lane, RING_TRIGGERED | RING_TRIGGER)
+        yield lambda: error_pair(plan, lane, first, second)
+        yield lambda: plan.read(lane)
+
+        # trigger set again while triggered, then the ring pointer written
+        yield lambda: (plan.write(lane, RING_TRIGGER), plan.probe(lane, 2))
+        yield lambda: (plan.write(lane, 0 if lane % 2 else MASK32, RING_PTR), plan.probe(lane))
+        yield lambda: plan.read(lane, RING_PTR)
+        yield lambda: plan.read(lane)
+
+        # triggered cleared with trigger kept: the next written event triggers again
+        yield lambda: (plan.write(lane, RING_TRIGGERED | RING_TRIGGER), plan.probe(lane, 2))
+
+    def frozen(lane):
+        # trigger set while frozen: nothing triggers until freeze clears
+        yield lambda: plan.write(lane, RING_TRIGGERED | RING_FREEZE)
+        yield lambda: (plan.write(lane, RING_TRIGGER | RING_FREEZE), plan.probe(lane, 2))
+        yield lambda: plan.read(lane)
+        yield lambda: (plan.write(lane, RING_TRIGGER), plan.probe(lane, 2))
+
+    # the even lanes take the armed steps first and the odd lanes the frozen ones
+    queues = [list(armed(lane)) + list(frozen(lane)) if lane % 2 == 0 else list(frozen(lane)) + list(armed(lane))
+              for lane in range(lanes)]
+    for index in range(len(queues[0])):
+        for lane in [(lane + index) % lanes for lane in range(lanes)]:
+            queues[lane][index]()
+    plan.end(2, 80)
+    metal_reads(scenario, channels, newest=0)
+    for lane in range(lanes):
+        for index in (0, 1, 2, 43, 44, 45, 46, 47, 48, 254, 255):
+            scenario.read_entry(lane, RING + 8 * index)
+
+    def check(result):
+        for lane in range(lanes):
+            model = result.lane(lane)
+            events = plan.events(result, lane)
+            assert wrap[lane] > 256 and model.ring_wrapped == 0, lane
+            assert model.ring_ctrl == RING_TRIGGERED | RING_TRIGGER, (lane, model.ring_ctrl)
+            assert events - model.ring_dropped > 256
+        live = {}
+        for _, addr, _, value in result.live:
+            live.setdefault(addr // LANE_WINDOW, []).append(value)
+        for lane in range(lanes):
+            values = live[lane] if lane % 2 == 0 else live[lane][1:] + live[lane][:1]
+            assert values[0] == 0x6 and values[1] >> 8 == 0x100 and values[2] == 0x6 and values[3] == 0x3, live[lane]
+        print(f"  rings wrapped after {min(wrap.values())} events, then pointer writes while triggered")
+    return scenario, check
+
+
+def metal_reset(lanes=4):
+    scenario = Scenario("metal_reset", "presetn and rst_n while triggered is set", 1204, 2, lanes)
+    scenario.metal = True
+    channels = metal_lanes(scenario, 40, (0x0F1E2D3, 0x1E2D3C4, 0x2D3C4B5, 0x3C4B5A6))
+    scenario.setup.append((GLOBAL_SCRATCH, 0x5EED1234))
+    for lane in range(lanes):
+        scenario.setup_write(lane, RING_CTRL, RING_TRIGGER)
+    scenario.pulse_train(2, 80, 60)
+    scenario.traffic = frame_start_edge(2, 80, 60) + 200
+    plain = simulate(scenario)
+
+    # Channel A sends two words a frame, so it takes some frames to enter sync.
+    plan = MetalPlan(scenario, plain, channels, frame_start_edge(2, 80, 6))
+
+    # a capture on every lane, then each lane leaves triggered set with other bits
+    after = {1: 0, 2: RING_TRIGGER | RING_FREEZE, 3: RING_FREEZE}
+    for lane in range(lanes):
+        plan.probe(lane)
+    for lane in range(lanes):
+        if lane in after:
+            plan.write(lane, after[lane])
+        plan.probe(lane)
+
+    # presetn keeps RING_CTRL, so the rings stay stopped through it and after it
+    presetn = max(plan.next_access, max(plan.busy.values()) + 1)
+    scenario.apb_resets.append((presetn, APB_RESET_LENGTH))
+    for lane in range(lanes):
+        plan.busy[lane] = presetn
+        plan.probe(lane)
+    plan.next_access = presetn + APB_RESET_LENGTH + RESET_QUIET
+    for lane in range(lanes):
+        plan.read(lane)
+        plan.probe(lane)
+
+    # clear triggered on every lane, lane 3 armed again, and arm the others again before the core reset
+    for lane in range(lanes):
+        plan.write(lane, RING_TRIGGERED | RING_TRIGGER if lane == 3 else RING_TRIGGERED)
+        plan.probe(lane, 2)
+    for lane in range(3):
+        plan.write(lane, RING_TRIGGER)
+        plan.probe(lane)
+    plan.write(1, RING_FREEZE)
+    plan.write(3, RING_TRIGGER | RING_FREEZE)
+
+    # rst_n between two frames clears every field, after the pulses stopped
+    reset = max(plan.next_access, max(plan.busy.values()) + 1) + WRITE_SPACING
+    last_pulse = max(cycle for cycle in scenario.pulses if cycle + 80 + 20 < reset)
+    scenario.pulses = {cycle for cycle in scenario.pulses if cycle <= last_pulse}
+    release = scenario.core_reset(reset)
+    plan.next_access = release + RESET_QUIET
+    for lane in range(lanes):
+        plan.busy[lane] = plan.next_access
+    for lane in (0, 3):
+        plan.read(lane)
+    for lane in (1, 2):
+        plan.read(lane, RING_PTR)
+
+    # software enables the lanes again on slot 0 and arms lanes 2 and 3, then the pulses come again
+    for lane in range(lanes):
+        plan.write(lane, 80 << 16 | 3, CTRL)
+        plan.write(lane, 0x80 | channels[lane][0], SHADOW_CAL)
+        plan.write(lane, 1, SWAP)
+    for lane in (2, 3):
+        plan.write(lane, RING_TRIGGER)
+    restart = plan.next_access + 40
+    scenario.pulse_train(restart, 80, 30)
+    scenario.traffic = frame_start_edge(restart, 80, 30) + 200
+    rerun = simulate(scenario)
+    after_reset = MetalPlan(scenario, rerun, {lane: channels[lane][:1] for lane in range(lanes)}, restart)
+    for lane in range(lanes):
+        after_reset.busy[lane] = max(restart, plan.busy[lane])
+        after_reset.words[lane] = [word for word in after_reset.words[lane] if word[0] > restart + 8 * 80]
+        after_reset.probe(lane, 2)
+    after_reset.next_access = plan.next_access
+    after_reset.end(restart, 80)
+
+    # the entries written before the reset stay in the ring memory
+    metal_reads(scenario, channels, newest=0)
+    final = simulate(scenario)
+    for lane in range(lanes):
+        for index, entry in enumerate(final.lane(lane).ring):
+            if entry is not None:
+                scenario.read_entry(lane, RING + 8 * index)
+    scenario.reads.append(GLOBAL_SCRATCH)
+
+    def check(result):
+        live = {}
+        for _, addr, _, value in result.live:
+            live.setdefault(addr // LANE_WINDOW, []).append(value)
+        assert [live[lane][0] for lane in range(lanes)] == [0x6, 0x4, 0x7, 0x5], live
+        assert [live[lane][1] for lane in range(lanes)] == [0, 0, 0, 0], live
+        for lane in range(lanes):
+            plan.events(result, lane)
+            after_reset.events(result, lane)
+            model = result.lane(lane)
+            assert model.ring_ptr == (1 if lane >= 2 else 2), (lane, model.ring_ptr)
+        assert result.read_value(GLOBAL_SCRATCH) == 0
+        print("  RING_CTRL kept through presetn, cleared by rst_n; the rings start again at entry 0")
+    return scenario, check
+
+
+METAL_BUILDERS = [metal_meet, metal_disarm, metal_trigger, metal_reset]
+
+
 def load_case(path):
     """Read a .case file back into a scenario and its expected G, V, L and R records."""
     scenario = Scenario(os.path.basename(path)[:-5], "", 0, 1)
@@ -2465,8 +3009,15 @@ def load_case(path):
                 scenario.setup.append((int(values[0], 16), int(values[1], 16)))
             elif kind == "P":
                 scenario.pulses.add(int(values[0]))
-            elif kind == "A":
-                scenario.writes.append((int(values[0]), int(values[1], 16), int(values[2], 16)))
+            elif kind in ("A", "AP"):
+                write = (int(values[0]), int(values[1], 16), int(values[2], 16))
+                scenario.writes.append(write)
+                if kind == "AP":
+                    scenario.pinned.add(write)
+            elif kind == "REVISION":
+                scenario.metal = values[0] == "metal"
+            elif kind == "Q":
+                scenario.apb_resets.append((int(values[0]), int(values[1])))
             elif kind == "L":
                 scenario.live_reads.append((int(values[0]), int(values[1], 16)))
                 expected_live.append((int(values[0]), int(values[1], 16), True, int(values[2], 16)))
@@ -2530,14 +3081,28 @@ def replay_case(path, lanes=None):
 # Cases that take the lane count as their argument. The stall cases belong to the three-lane stall revision alone.
 LANE_BUILDERS = [trace_basic, gmp_edges, swap_resize, restart, errors, cm_error, dead_channel, frame_pulse,
                  every_channel]
-BUILDERS = LANE_BUILDERS + STALL_BUILDERS
+
+
+def sharpened(builder):
+    """The builder's three-lane case as the four-lane cases are built, named with _sharp."""
+    def build():
+        return builder(LANES, sharp=True)
+    build.__name__ = builder.__name__ + "_sharp"
+    return build
+
+
+# every_channel's sharper test, resyncs whose flag lookup shows every channel bit, has a compact case of its own,
+# because every_channel_sharp would repeat the whole of every_channel for it.
+SHARP_BUILDERS = [sharpened(builder) for builder in LANE_BUILDERS if builder is not every_channel] + [resync_bits]
+BUILDERS = LANE_BUILDERS + SHARP_BUILDERS + STALL_BUILDERS
 
 
 def builders_for(lanes):
     """The case builders of a lane count, each ready to be called with no argument."""
     if lanes == LANES:
         return BUILDERS
-    return [functools.wraps(builder)(functools.partial(builder, lanes)) for builder in LANE_BUILDERS]
+    builders = LANE_BUILDERS + METAL_BUILDERS
+    return [functools.wraps(builder)(functools.partial(builder, lanes)) for builder in builders]
 
 
 def check_every_lane(scenario, result):
@@ -2593,7 +3158,7 @@ def main():
         scenario.check_schedule()
         result = simulate(scenario)
         check(result)
-        if lanes != LANES:
+        if scenario.sharp:
             check_every_lane(scenario, result)
         if not options.quick:
             check_stable(scenario, result)

@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases  # noqa: E402
 from tse_model import (  # noqa: E402
     CHK_RATE, CHK_STAGE_CH, CTRL, DEFERRED_READ_LIMIT, ERR_BITS, ERR_BITS_CLR, GEN_RATE, GEN_STAGE_LO, GEN_STATE,
-    HELD_WORD, IDLE_WORD, MASK128, RESTART, RING, RING_PTR, SEED, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP,
-    ZERO_SEED_STATE, Engine, GenContext, Lane, Loopback, ModelError, gmp_step, payload_mask, prbs_expand, prbs_jump,
-    rate_value, state_from_word, word_bytes, word_data,
+    GLOBAL_ID, GLOBAL_SCRATCH, HELD_WORD, ID_VALUE, IDLE_WORD, MASK128, METAL_ID_VALUE, RESTART, RING, RING_CTRL,
+    RING_PTR, SEED, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP, ZERO_SEED_STATE, Engine, GenContext, Lane,
+    Loopback, ModelError, gmp_step, payload_mask, prbs_expand, prbs_jump, rate_value, state_from_word, word_bytes,
+    word_data,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -785,4 +786,227 @@ def test_case_file_keeps_held_cycles_and_live_reads(tmp_path):
         lines = handle.read().splitlines()
     assert "H 0 119 200" in lines and "V 0 121 200" in lines
     assert any(line.startswith("L 130 1018 ") for line in lines)
+    make_cases.replay_case(path)
+
+
+# metal revision
+
+class Ring:
+    """Step one lane edge by edge, with ring events and register writes at chosen edges.
+
+    The writes of an edge execute after its event, as the model takes a write that lands at that edge.
+    """
+
+    def __init__(self, metal=True):
+        self.lane = Lane(0, metal=metal)
+        self.edge = 0
+        self.events = []
+
+    def step(self, event=False, *writes):
+        if event:
+            entry = 0x100 + len(self.events)
+            self.events.append(entry)
+            self.lane.chk_ring[self.edge] = entry
+        self.lane.step(self.edge, 0, IDLE_WORD)
+        for offset, data in writes:
+            assert self.lane.write(offset, data)
+        self.edge += 1
+
+    def write(self, offset, data):
+        self.step(False, (offset, data))
+
+    def ctrl(self):
+        return self.lane.read(RING_CTRL)[1]
+
+    def written(self):
+        return self.lane.ring[:self.lane.ring_ptr]
+
+    def dropped(self):
+        return self.lane.ring_dropped
+
+
+def test_metal_freeze_set_with_an_event_in_the_same_edge():
+    ring = Ring()
+    ring.step(True, (RING_CTRL, 0x1))
+    ring.step(True)
+    assert ring.written() == ring.events[:1] and ring.dropped() == 1 and ring.ctrl() == 0x1
+
+    # with trigger set the event in the edge of the write also triggers
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True, (RING_CTRL, 0x3))
+    ring.step(True)
+    assert ring.written() == ring.events[:1] and ring.dropped() == 1 and ring.ctrl() == 0x7
+
+
+def test_metal_freeze_clear_with_an_event_in_the_same_edge():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x1)
+    ring.step(True, (RING_CTRL, 0x0))
+    ring.step(True)
+    assert ring.written() == ring.events[1:] and ring.dropped() == 1 and ring.ctrl() == 0
+
+
+def test_metal_trigger_set_with_an_event_in_the_same_edge():
+    ring = Ring()
+    ring.step(True, (RING_CTRL, 0x2))
+    assert ring.ctrl() == 0x2
+    ring.step(True)
+    assert ring.ctrl() == 0x6
+    ring.step(True)
+    assert ring.written() == ring.events[:2] and ring.dropped() == 1
+
+
+def test_metal_trigger_clear_with_a_triggering_event_in_the_same_edge():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True, (RING_CTRL, 0x0))
+    ring.step(True)
+    assert ring.ctrl() == 0x4
+    assert ring.written() == ring.events[:1] and ring.dropped() == 1
+
+
+@pytest.mark.parametrize("data, rearmed", [(0x6, True), (0x4, False)])
+def test_metal_triggered_clear_with_a_dropped_event_in_the_same_edge(data, rearmed):
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.step(True, (RING_CTRL, data))
+    assert ring.ctrl() == data & 0x3
+    ring.step(True)
+    ring.step(True)
+    assert ring.written() == (ring.events[:1] + ring.events[2:3] if rearmed else ring.events[:1] + ring.events[2:])
+    assert ring.ctrl() == (0x6 if rearmed else 0x0)
+    assert ring.dropped() == (2 if rearmed else 1)
+
+
+@pytest.mark.parametrize("data", [0x4, 0x6])
+def test_metal_capture_wins_over_a_clear_in_the_same_edge(data):
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True, (RING_CTRL, data))
+    ring.step(True)
+    assert ring.ctrl() == 0x4 | data & 0x2
+    assert ring.written() == ring.events[:1] and ring.dropped() == 1
+
+
+def test_metal_events_in_consecutive_edges_while_armed():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.step(True)
+    ring.step()
+    assert ring.written() == ring.events[:1] and ring.dropped() == 1
+    newest = (ring.lane.ring_ptr - 1) % 256
+    assert ring.lane.read(RING + 8 * newest) == (True, ring.events[0])
+
+
+def test_metal_trigger_set_while_frozen():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x1)
+    ring.write(RING_CTRL, 0x3)
+    ring.step(True)
+    ring.step(True)
+    assert ring.written() == [] and ring.dropped() == 2 and ring.ctrl() == 0x3
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.step(True)
+    assert ring.written() == ring.events[2:3] and ring.dropped() == 3 and ring.ctrl() == 0x6
+
+
+def test_metal_trigger_set_while_triggered():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    assert ring.ctrl() == 0x6 and ring.written() == ring.events[:1] and ring.dropped() == 1
+    ring.write(RING_CTRL, 0x6)
+    assert ring.ctrl() == 0x2
+    ring.step(True)
+    ring.step(True)
+    assert ring.ctrl() == 0x6 and ring.written() == [ring.events[0], ring.events[2]] and ring.dropped() == 2
+
+
+def test_metal_ring_ptr_write_keeps_trigger_and_triggered():
+    ring = Ring()
+    for _ in range(256):
+        ring.step(True)
+    assert ring.lane.ring_wrapped == 1 and ring.lane.ring_ptr == 0
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.step(True)
+    assert ring.lane.read(RING_PTR) == (True, 1 | 1 << 8 | 1 << 16)
+    ring.write(RING_PTR, 0xFFFFFFFF)
+    assert ring.lane.read(RING_PTR) == (True, 1) and ring.ctrl() == 0x6
+    ring.step(True)
+    assert ring.lane.read(RING_PTR) == (True, 1 | 1 << 16)
+
+
+def test_metal_core_reset_clears_every_field():
+    ring = Ring()
+    ring.write(RING_CTRL, 0x3)
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.write(RING_CTRL, 0x3)
+    assert ring.ctrl() == 0x7 and ring.lane.ring_ptr == 1
+    ring.lane.step(ring.edge, 0, IDLE_WORD, reset=True)
+    ring.edge += 1
+    assert ring.ctrl() == 0 and ring.lane.read(RING_PTR) == (True, 0)
+    ring.step(True)
+    ring.step(True)
+    assert ring.lane.ring[:2] == ring.events[1:] and ring.lane.ring_ptr == 2
+
+
+def test_metal_apb_reset_keeps_ring_ctrl():
+    engine = Engine(lanes=4, metal=True)
+    lane = engine.lanes[3]
+    assert engine.write(GLOBAL_SCRATCH, 0x1234)
+    assert engine.write(3 * 0x4000 + RING_CTRL, 0x2)
+    lane.step(0, 0, IDLE_WORD)
+    lane._ring_write(0x55)
+    engine.apb_reset()
+    assert engine.read(GLOBAL_SCRATCH) == (True, 0)
+    assert engine.read(3 * 0x4000 + RING_CTRL) == (True, 0x6)
+    lane.step(1, 0, IDLE_WORD)
+    lane._ring_write(0x66)
+    assert lane.ring_ptr == 1 and lane.ring_dropped == 1
+
+
+def test_metal_identity_and_base_ring_ctrl():
+    assert Engine(lanes=4, metal=True).read(GLOBAL_ID) == (True, METAL_ID_VALUE)
+    assert Engine(lanes=4).read(GLOBAL_ID) == (True, ID_VALUE)
+
+    # the base keeps freeze alone and never triggers
+    ring = Ring(metal=False)
+    ring.write(RING_CTRL, 0x7)
+    assert ring.ctrl() == 0x1
+    ring.write(RING_CTRL, 0x2)
+    ring.step(True)
+    ring.step(True)
+    assert ring.ctrl() == 0 and ring.written() == ring.events
+
+
+def test_metal_case_file_keeps_pinned_writes_and_apb_resets(tmp_path):
+    scenario = make_cases.Scenario("metal_records", "", 7, 2, 2)
+    scenario.metal = True
+    calendar = [3 if slot < 4 else None for slot in range(80)]
+    scenario.program_lane(0, 80, calendar, {3: (60, 0x4000)}, seed=0x777)
+    scenario.setup.append((GLOBAL_SCRATCH, 0x1234))
+    scenario.pulse_train(2, 100, 3)
+    scenario.traffic = 700
+    scenario.write_at(100, 0, RING_CTRL, 0x2)
+    scenario.pinned.add((100, RING_CTRL, 0x2))
+    scenario.apb_resets.append((250, make_cases.APB_RESET_LENGTH))
+    scenario.read_at(500, 0, RING_CTRL)
+    scenario.reads.append(GLOBAL_SCRATCH)
+    scenario.check_schedule()
+    result = make_cases.simulate(scenario)
+    assert result.read_value(GLOBAL_SCRATCH) == 0 and result.live == [(500, RING_CTRL, True, 0x2)]
+    path, _, _ = make_cases.write_case(scenario, result, str(tmp_path))
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert "REVISION metal" in lines and "AP 100 50 2" in lines and "Q 250 40" in lines
+    replayed, _, _, _ = make_cases.load_case(path)
+    assert replayed.metal and replayed.pinned == {(100, RING_CTRL, 0x2)} and replayed.apb_resets == [(250, 40)]
     make_cases.replay_case(path)

@@ -29,6 +29,7 @@ MIN_LANES = 2
 MAX_LANES = 4
 SCAN_CHAINS = 2 * LANES + 2
 ID_VALUE = 0x54534501
+METAL_ID_VALUE = 0x54534502
 
 STATUS_SWAP_PENDING = 1 << 0
 STATUS_GEN_STAGE_BUSY = 1 << 1
@@ -37,6 +38,11 @@ STATUS_GEN_RATE_ERROR = 1 << 8
 STATUS_PULSE_OVERRUN = 1 << 9
 STATUS_CHK_RATE_ERROR = 1 << 10
 STATUS_STICKY = STATUS_GEN_RATE_ERROR | STATUS_PULSE_OVERRUN | STATUS_CHK_RATE_ERROR
+
+# RING_CTRL fields, trigger and triggered in the metal revision only
+RING_FREEZE = 1 << 0
+RING_TRIGGER = 1 << 1
+RING_TRIGGERED = 1 << 2
 
 # Lane register offsets
 CTRL = 0x000
@@ -233,11 +239,16 @@ class Lane:
     With stall set the lane is the stall revision: hold is mux_hold of the
     lane sampled at the edge, and a high sample holds the generator at the
     next edge, which returns HELD_WORD.  The base revision ignores hold.
+
+    With metal set the lane is the metal revision, whose RING_CTRL adds
+    trigger and triggered.  An event at an edge sees RING_CTRL as it was
+    before a write that executes at the same edge.
     """
 
-    def __init__(self, index, chk_fill=None, stall=False):
+    def __init__(self, index, chk_fill=None, stall=False, metal=False):
         self.index = index
         self.stall = stall
+        self.metal = metal
         self.gen_rate = [None] * CHANNELS
         self.chk_rate = [None] * CHANNELS
         self.gen_state = [None] * CHANNELS
@@ -274,6 +285,7 @@ class Lane:
         self.chk_stage_lo = 0
         self.chk_stage_hi = 0
         self.ring_ctrl = 0
+        self.capture_edge = None
         self.ring_ptr = 0
         self.ring_wrapped = 0
         self.ring_dropped = 0
@@ -684,13 +696,19 @@ class Lane:
         self.run[ch] = run
 
     def _ring_write(self, entry):
-        if self.ring_ctrl & 1:
+        stopped = RING_FREEZE | RING_TRIGGERED if self.metal else RING_FREEZE
+        if self.ring_ctrl & stopped:
             self.ring_dropped = min(self.ring_dropped + 1, MASK16)
             return
         self.ring[self.ring_ptr] = entry
         self.ring_ptr = (self.ring_ptr + 1) & 0xFF
         if self.ring_ptr == 0:
             self.ring_wrapped = 1
+
+        # capture of the metal revision, which stops the ring from the next edge on
+        if self.metal and self.ring_ctrl & RING_TRIGGER:
+            self.ring_ctrl |= RING_TRIGGERED
+            self.capture_edge = self.edge
 
     def _resync(self, ch):
         if self.in_sync[ch]:
@@ -741,7 +759,7 @@ class Lane:
             if data & (1 << 9):
                 self._resync(ch)
         elif offset == RING_CTRL:
-            self.ring_ctrl = data & 1
+            self.ring_ctrl = self._ring_ctrl_written(data)
         elif offset == RING_PTR:
             self.ring_wrapped = 0
             self.ring_dropped = 0
@@ -757,6 +775,17 @@ class Lane:
             # read-only and unmapped offsets
             return False
         return True
+
+    def _ring_ctrl_written(self, data):
+        if not self.metal:
+            return data & RING_FREEZE
+        kept = self.ring_ctrl & RING_TRIGGERED
+
+        # The event of this edge saw the bits before the write, so a capture that it made survives the clear.
+        same_edge = self.edge is not None and self.capture_edge == self.edge
+        if data & RING_TRIGGERED and not same_edge:
+            kept = 0
+        return data & (RING_FREEZE | RING_TRIGGER) | kept
 
     def _rate_write(self, memory, ch, high, data, generator):
         if not high:
@@ -869,13 +898,19 @@ class Engine:
 
     lanes is the LANES parameter of the block: 3 for canopy_tse and 4 for
     canopy_tse_x4. A single lane is allowed too, for tests of one lane alone.
+    metal selects the metal revision, which answers ID with METAL_ID_VALUE.
     """
 
-    def __init__(self, lanes=LANES, chk_fill=None, stall=False):
+    def __init__(self, lanes=LANES, chk_fill=None, stall=False, metal=False):
         if not (1 <= lanes <= MAX_LANES):
             raise ModelError(f"{lanes} lanes: the block has {MIN_LANES} to {MAX_LANES}")
-        self.lanes = [Lane(index, None if chk_fill is None else chk_fill * 16 + index, stall)
+        self.lanes = [Lane(index, None if chk_fill is None else chk_fill * 16 + index, stall, metal)
                       for index in range(lanes)]
+        self.metal = metal
+        self.scratch = 0
+
+    def apb_reset(self):
+        """Take presetn: SCRATCH clears, and the lanes keep every register."""
         self.scratch = 0
 
     def write(self, address, data):
@@ -904,7 +939,8 @@ class Engine:
         lane = address // LANE_WINDOW
         offset = address % LANE_WINDOW
         if lane == 0 and GLOBAL_ID <= offset <= GLOBAL_CORE_STATUS:
-            values = {GLOBAL_ID: ID_VALUE, GLOBAL_CONFIG: len(self.lanes) | (2 * len(self.lanes) + 2) << 8,
+            identity = METAL_ID_VALUE if self.metal else ID_VALUE
+            values = {GLOBAL_ID: identity, GLOBAL_CONFIG: len(self.lanes) | (2 * len(self.lanes) + 2) << 8,
                       GLOBAL_SCRATCH: self.scratch, GLOBAL_CORE_STATUS: 0}
             return True, values[offset]
         if lane >= len(self.lanes):

@@ -2580,6 +2580,54 @@ module canopy_tse_tb;
     end
   endtask
 
+  // both resets between two cases, so that each starts as the model does
+  task automatic next_case();
+    traffic_on = 1'b0;
+    case_checking = 1'b0;
+    case_expect.delete();
+    case_mask.delete();
+    case_cm.delete();
+    case_pulse.delete();
+    effects.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      recv_frames[lane] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        cm_seen[lane][c] = '0;
+        cm_prev[lane][c] = '0;
+      end
+    end
+    wait_clk(8);
+    pulse_reset(1'b1, 1'b1, 64, 4);
+    wait_pclk(3);
+    wait_core_ready();
+    wait_clk(140);
+  endtask
+
+  // run the cases that +case= names, one or several separated by commas
+  task automatic run_cases();
+    string names[$];
+    string list;
+    int from;
+    list = case_name;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        next_case();
+      case_name = names[i];
+      run_case();
+      if (errors > 0)
+        break;
+    end
+    if (names.size() > 1)
+      $display("%0d cases run", names.size());
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       model_reset_lane(lane);
@@ -2613,7 +2661,7 @@ module canopy_tse_tb;
 
     initial_reset();
     if (case_mode)
-      run_case();
+      run_cases();
     else begin
       // +test= may list several tests, run in turn
       string name;
