@@ -209,7 +209,8 @@ flow run that covers the finding.
        reach before the stage runs.
      - the metal ECO stage's own count, the sign-off's frozen check (base
        layers, cells added 0) and the equivalence proof of the routed netlist
-       to the patched RTL
+       to the patched RTL, which is still inconclusive
+       (``runs/x4_metal.rst``)
    * - M2
      - Software arms with 0x2 and later disarms with 0x0. The write lands
        some 15 ``clk`` cycles after it is issued. An event in that window

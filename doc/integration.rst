@@ -250,6 +250,37 @@ The notes on the three-lane views apply to these as well. The derivative is
 built from the base revision and ignores ``mux_hold``. The stall revision
 remains a patch of the three-lane block only.
 
+Spare cells and the metal revision
+----------------------------------
+
+From release 3.0 the derivative carries 64 groups of spare cells on an 8 x 8
+grid over its rows (:doc:`plan`, section Spare cells), each of 15 small gates,
+a scan flop and a tie cell, all named ``spare_<column>_<row>_*``. Keep them in
+your netlist and your checks: the gates have tied inputs and open outputs,
+and each spare flop is on a scan chain of its own clock, so the chains, their
+lengths and the test patterns include them. A netlist compare that pairs
+registers by name must let the 64 spare flops stand unpaired, since nothing
+reads them in functional mode.
+
+``canopy_tse_x4_metal`` replaces the derivative in place. It has the same
+cell name, ports, pins, outline, base layers and clock tree, and differs only
+in the metal layers (:doc:`interface`, section Metal revision). To take it,
+swap the derivative's GDS for the metal revision's and keep the LEF, which
+does not change. Rerun the top's timing with the metal revision's timing
+models and SPEF, because its wires and loads differ, and its new paths (the
+ring trigger of each lane and the ``ID`` read) come with them. ``make
+x4_metal`` builds it from the derivative's routed database under
+``build/x4_metal``, and ``make x4_metal_signoff`` signs it off and writes its
+views, with the cell name ``canopy_tse_x4``, under ``build/x4_metal/views``.
+
+The metal revision takes 87 spares (``runs/x4_metal.rst``): 24 NAND2, 19
+inverters, 17 AND2, 10 AO32, 9 OA21 and 8 flops, most of them in the groups
+around the lane registers of lanes 0, 2 and 3 and below the APB block. 937
+spares remain for a later change, with every buffer, NOR2, OR2, AO21, AO22
+and XOR2 and 56 flops (one of them on ``pclk``). The AND2s near the lane
+registers are the scarcest: a later change there is best built from NAND2s
+and inverters.
+
 Estimates
 ---------
 

@@ -189,3 +189,23 @@ figure was not read.
      - 0 router markers
      - 13,582, 13,633 and 18,199 (cells), 6,320, 6,320 and 8,427 (macros)
      - ``release.rst``
+   * - x4_spares
+     - ``0871237``
+     - four-lane derivative with 64 spare groups, whole sign-off: SIGNOFF PASS, own checks pass but views (not run)
+     - +19.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 18,297 (cells), 8,427 (macros)
+     - ``x4_spares.rst``
+   * - x4_metal
+     - ``e3d7c13``
+     - metal revision, metal-only ECO on the derivative with spares: frozen check and own checks pass, proof inconclusive, whole sign-off not run
+     - +10.3 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``x4_metal.rst``

@@ -400,19 +400,23 @@ def main():
     # Sweep the delta
     # A moved-load output that no load needs, and every cell that then drives nothing, are dropped.
     idle = {bit for bit, (source, chosen) in moved_loads.items() if not chosen}
-    while True:
-        read_nets = set(bit for bit, (kind, name, filter_) in binding_of.items()
-                        if delta_ports.get(bit) == "output" and bit not in idle)
-        for cell, (master, pins) in delta_cells.items():
-            for pin, net in pins.items():
-                if pin not in outputs[master]:
-                    read_nets.add(net)
-        dead = [cell for cell, (master, pins) in delta_cells.items()
-                if all(net not in read_nets for pin, net in pins.items() if pin in outputs[master])]
-        if not dead:
-            break
-        for cell in dead:
-            del delta_cells[cell]
+
+    def sweep():
+        while True:
+            read_nets = set(bit for bit, (kind, name, filter_) in binding_of.items()
+                            if delta_ports.get(bit) == "output" and bit not in idle)
+            for cell, (master, pins) in delta_cells.items():
+                for pin, net in pins.items():
+                    if pin not in outputs[master]:
+                        read_nets.add(net)
+            dead = [cell for cell, (master, pins) in delta_cells.items()
+                    if all(net not in read_nets for pin, net in pins.items() if pin in outputs[master])]
+            if not dead:
+                return
+            for cell in dead:
+                del delta_cells[cell]
+
+    sweep()
     for bit in idle:
         print(f"metal patch: {bit} has no load to take, and its cells are dropped")
 
@@ -576,19 +580,7 @@ def main():
         for net, existing in reused.items():
             print(f"metal patch: delta net {net} is the existing net {existing}")
             anchors[f"existing {existing}"].append(driver_place(existing))
-        while True:
-            read_nets = set(bit for bit, (kind, name, filter_) in binding_of.items()
-                            if delta_ports.get(bit) == "output" and bit not in idle)
-            for cell, (master, pins) in delta_cells.items():
-                for pin, net in pins.items():
-                    if pin not in outputs[master]:
-                        read_nets.add(net)
-            dead = [cell for cell, (master, pins) in delta_cells.items()
-                    if all(net not in read_nets for pin, net in pins.items() if pin in outputs[master])]
-            if not dead:
-                break
-            for cell in dead:
-                del delta_cells[cell]
+        sweep()
         print(f"metal patch: {len(reused)} delta nets taken from the layout, {len(delta_cells)} delta cells left")
 
     # Net of every delta net
