@@ -33,11 +33,12 @@ METAL_VARS = DESIGN_TOP=canopy_tse_x4 DESIGN_JSON=$(METAL_SRC)/design_x4.json BU
 	XCHECK_DEFINES="$(X4_BENCH_DEFINES)" SCAN_DEFINES="$(X4_BENCH_DEFINES)" SPARE_GRID=$(X4_SPARE_GRID) \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SRC)/design_x4.json"))["files"]))')"
 
-.PHONY: x4_metal x4_metal_equiv x4_metal_signoff metal_synth metal_eco metal_equiv metal_signoff
+.PHONY: x4_metal x4_metal_equiv x4_metal_equiv_synth x4_metal_signoff metal_synth metal_eco metal_equiv \
+	metal_equiv_synth metal_signoff
 
 x4_metal: x4_metal_src
 	@$(MAKE) --no-print-directory metal_eco $(METAL_VARS)
-x4_metal_equiv: x4_metal
+x4_metal_equiv x4_metal_equiv_synth: x4_metal
 	@$(MAKE) --no-print-directory $(patsubst x4_%,%,$@) $(METAL_VARS)
 
 # Synthesize the patched RTL
@@ -75,9 +76,10 @@ metal_eco: metal_synth
 # As for the stall revision, the proof goes through the patched synthesis: the RTL against that netlist with the
 # synthesis hints, then that netlist against the routed netlist, whose new registers are spare flops. Both sides
 # leave the scan outputs out. The spare flops that became registers take those registers' names in the proof's copy.
+# metal_equiv_synth runs the first proof alone.
 METAL_LAYOUT_EQUIV = $(EQUIV_DIR)_layout
-metal_equiv:
-	@rm -rf $(EQUIV_DIR) $(METAL_LAYOUT_EQUIV) && mkdir -p $(EQUIV_DIR)/in $(METAL_LAYOUT_EQUIV)/in
+metal_equiv_synth:
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/drop_outputs.py --netlist $(BUILD)/synth/$(DESIGN_TOP).v --top $(DESIGN_TOP) \
 	  $(addprefix --port ,$(SCAN_OUTPUTS)) --out $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
@@ -85,6 +87,9 @@ metal_equiv:
 	@echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(PROVE) > $(abspath $(BUILD))/equiv_synth.log 2>&1 || { tail -20 $(abspath $(BUILD))/equiv_synth.log; exit 1; }
 	@tail -1 $(BUILD)/equiv_synth.log
+
+metal_equiv: metal_equiv_synth
+	@rm -rf $(METAL_LAYOUT_EQUIV) && mkdir -p $(METAL_LAYOUT_EQUIV)/in
 	cp $(EQUIV_DIR)/in/net.v $(METAL_LAYOUT_EQUIV)/in/golden.v
 	cp $(EQUIV_DIR)/in/ref.v.boxes $(METAL_LAYOUT_EQUIV)/in/
 	FLOW_INPUT=$(BUILD)/route.odb EQUIV_NETLIST=$(METAL_LAYOUT_EQUIV)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl \
