@@ -199,6 +199,31 @@ The four metal cases and ``x4/trace_basic`` (which reads ``ID``) were also
 run once by hand on the routed netlist with the simulator and the kit's
 cell models, and each printed BENCH PASS. This is not a committed check.
 
+Three groups of the sign-off were run on this layout, with their own
+folder, while the continuous-integration rehearsal ran beside them:
+
+.. code-block:: text
+
+   signoff run signoff/canopy_tse_x4_metal.toml --only equiv,slack,electrical -j 4
+   PASS  equiv        6 of 6 items passed, 1248 s
+   FAIL  electrical   11 of 13 items passed, 1290 s
+           fail slew/func/SS: 1 pins over; worst spare_2_6_oa21_0/A2 0.3392 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst spare_2_6_oa21_0/A2 0.3392 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1293 s
+   figures: period_ns=0.6779 setup_slack_ns=0.01947 hold_slack_ns=0.0053
+
+The sign-off's own equivalence check of the routed netlist against the
+patched synthesis passed, and its timing gave setup +19.5 ps at SS and hold
++5.3 ps at FF, against +19.4 ps and +5.9 ps of the derivative without the
+change. The one slew miss is on an ID term of the APB slave: the OA21 that
+takes ``test_mode`` stands on ``spare_2_6``, 75.9 um from its place, because
+no nearer OA21 was free, and the copy of ``test_mode`` that it reads was
+chosen for the cell's place and not for its spare, so a branch of the
+``test_mode`` buffer tree now runs some 60 um further. Choosing the copy
+after the spares are assigned, and buffering such a branch with a spare
+buffer, are the fixes to try; choosing the copy later alone put the pin on
+the port's own net, which is longer still, so it was not taken.
+
 What is open
 ------------
 
@@ -213,8 +238,10 @@ What is open
   up at 1,548 s. The same kind of proof of the derivative without the patch
   passes. Whether the 14 points are a fault or only a relation the prover does
   not find is not known.
-* The whole sign-off of ``canopy_tse_x4_metal`` was not run, so its timing,
-  electrical, IR, DRC, LVS, gate simulation, equivalence and RTL checks and
-  its views are not yet seen.
+* The slew miss above (339 ps against 320 ps at one pin) fails the
+  sign-off's electrical group.
+* The whole sign-off of ``canopy_tse_x4_metal`` was not run, so its IR,
+  DRC, LVS, gate simulation, RTL, crossing and clock checks and its views are
+  not yet seen.
 * Repair with spares was not needed and is not written: the stage stops at
   the router.
