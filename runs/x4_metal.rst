@@ -219,10 +219,32 @@ change. The one slew miss is on an ID term of the APB slave: the OA21 that
 takes ``test_mode`` stands on ``spare_2_6``, 75.9 um from its place, because
 no nearer OA21 was free, and the copy of ``test_mode`` that it reads was
 chosen for the cell's place and not for its spare, so a branch of the
-``test_mode`` buffer tree now runs some 60 um further. Choosing the copy
-after the spares are assigned, and buffering such a branch with a spare
-buffer, are the fixes to try; choosing the copy later alone put the pin on
-the port's own net, which is longer still, so it was not taken.
+``test_mode`` buffer tree now runs some 60 um further. Two fixes were tried
+and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Outcome
+   * - choose the copy after the spares are assigned
+     - no copy of ``test_mode`` is nearer that spare, so the pin went to the
+       port's own net on the east edge, longer still; not routed
+   * - build the APB reset as a net of its own, for the search to replace
+       with the layout's reset net
+     - the search found no proved match, synthesis of the delta changed to
+       89 cells, and the flow's setup fell to -39.8 ps
+   * - a spare buffer beside the driver of every far branch (40 um and more)
+     - 13 buffers; the flow gave +11.1 ps and +9.9 ps, the sign-off's slack
+       group passed (+19.7 ps, +4.6 ps) and the frozen check passed, but the
+       slew at the same pin was still 332 ps, because the driver of that
+       ``test_mode`` branch stands some 170 um east of the spare
+
+The layout above is the one without these changes. The cause is that the
+ID terms need an OA21 near the APB block and the nearest free one is 76 um
+away; the fixes left are a repeater halfway along such a branch, or reading
+``test_mode`` from the reset logic of the APB slave, and the rebuilt layout
+must then pass the electrical group.
 
 What is open
 ------------
