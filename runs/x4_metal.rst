@@ -219,7 +219,7 @@ change. The one slew miss is on an ID term of the APB slave: the OA21 that
 takes ``test_mode`` stands on ``spare_2_6``, 75.9 um from its place, because
 no nearer OA21 was free, and the copy of ``test_mode`` that it reads was
 chosen for the cell's place and not for its spare, so a branch of the
-``test_mode`` buffer tree now runs some 60 um further. Two fixes were tried
+``test_mode`` buffer tree now runs some 60 um further. Three fixes were tried
 and not kept:
 
 .. list-table::
