@@ -1049,3 +1049,16 @@ the read data arrive late: the stop term takes one cell for each polarity of
 the freeze loads (a NAND2 and an AND2 from the two registers), and each read
 bit passes one NAND2 from the old read data's inverted net, which the layout
 already has.
+
+The ``ID`` term reads no address decode and no reset. In the APB slave the
+read data is loaded with bit 0 set while ``busy`` is clear only by a read of
+the global registers at offset 0x0 (``ID``, 0x54534501 before the change) or
+0x4 (``CONFIG``, whose bit 0 is bit 0 of the lane count, 0 with four lanes), a
+core read loads it only while ``busy`` is set, and the read data is 0 in
+reset. So an ``ID`` read is the old read data's bit 0 with ``busy`` clear and
+address bit 3 clear: bit 0 is then cleared and bit 1 set. Synthesis builds
+this from four cells, an AO32 for bit 1 and an AO21 between two inverters for
+bit 0. A first form of the term, which decoded the address and took the reset
+from the APB reset synchronizer and ``test_mode``, needed an OA21 from a group
+76 um away, and the ``test_mode`` branch that it stretched broke the slew
+limit.

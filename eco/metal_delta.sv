@@ -46,15 +46,8 @@ module metal_delta #(
   output [LANES-1:0] ring_freeze_q,
 
   // APB slave
-  input              apb_stage2_qn,
-  input              test_mode,
-  input              sel_qn,
-  input              ready_qn,
   input              busy_qn,
-  input              enable_qn,
-  input              answered_qn,
-  input              write_qn,
-  input  [15:0]      addr_qn,
+  input              addr3_qn,
   input              rdata0_d,
   input              rdata1_d,
   output             rdata0_d_new,
@@ -127,10 +120,13 @@ module metal_delta #(
 
   // ID read
   // The low two bits of ID change from 01 to 10, so an ID read clears bit 0 and sets bit 1 of the read data.
-  wire apb_rst = apb_stage2_qn & ~test_mode;
-  wire begin_transfer = ~sel_qn & ready_qn & busy_qn & ~(~enable_qn & ~answered_qn);
-  wire id_read = ~apb_rst & begin_transfer & write_qn & (~addr_qn == 16'h3F00);
-  assign rdata0_d_new = rdata0_d & ~id_read;
+  // The read is found from the old read data instead of the address decode. The APB slave loads its read data
+  // with bit 0 set, while busy is clear, only in a global register read at offset 0x0 (ID was 0x54534501) or 0x4
+  // (CONFIG, whose bit 0 is LANES bit 0, which is 0 with four lanes), and a core read loads it only while busy is
+  // set; address bit 3 tells offset 0x0 from 0x8 and 0xC. In reset the old read data is 0. So the term needs
+  // neither the reset nor test_mode, whose branch to a far spare broke the slew limit, nor the address compare.
+  wire id_read = rdata0_d & busy_qn & addr3_qn;
+  assign rdata0_d_new = rdata0_d & ~(busy_qn & addr3_qn);
   assign rdata1_d_new = rdata1_d | id_read;
 
 endmodule

@@ -31,31 +31,9 @@ control1_d_new    lane   to_d      u_regs.control_q[1]
 control2_d_new    lane   to_d      u_regs.control_q[2]
 ring_freeze_qn    lane   to_loads  u_regs.freeze_q                u_chk.u_ring.
 ring_freeze_q     lane   to_loads_inverted  u_regs.freeze_q       u_chk.u_ring.
-apb_stage2_qn     top    qn        u_tse.u_apb_reset.stage2
-test_mode         top    port      test_mode
-sel_qn            top    qn        u_tse.u_regfile.sel_q
-ready_qn          top    qn        u_tse.u_regfile.ready_q
 busy_qn           top    qn        u_tse.u_regfile.busy
-enable_qn         top    qn        u_tse.u_regfile.enable_q
-answered_qn       top    qn        u_tse.u_regfile.answered
-write_qn          top    qn        u_tse.u_regfile.write_q
 rdata0_d          top    d         u_tse.u_regfile.rdata_q[0]
 rdata1_d          top    d         u_tse.u_regfile.rdata_q[1]
 rdata0_d_new      top    to_d      u_tse.u_regfile.rdata_q[0]
 rdata1_d_new      top    to_d      u_tse.u_regfile.rdata_q[1]
-addr_qn[0]        top    qn        u_tse.u_regfile.addr_q[0]
-addr_qn[1]        top    qn        u_tse.u_regfile.addr_q[1]
-addr_qn[2]        top    qn        u_tse.u_regfile.addr_q[2]
-addr_qn[3]        top    qn        u_tse.u_regfile.addr_q[3]
-addr_qn[4]        top    qn        u_tse.u_regfile.addr_q[4]
-addr_qn[5]        top    qn        u_tse.u_regfile.addr_q[5]
-addr_qn[6]        top    qn        u_tse.u_regfile.addr_q[6]
-addr_qn[7]        top    qn        u_tse.u_regfile.addr_q[7]
-addr_qn[8]        top    qn        u_tse.u_regfile.addr_q[8]
-addr_qn[9]        top    qn        u_tse.u_regfile.addr_q[9]
-addr_qn[10]        top    qn        u_tse.u_regfile.addr_q[10]
-addr_qn[11]        top    qn        u_tse.u_regfile.addr_q[11]
-addr_qn[12]        top    qn        u_tse.u_regfile.addr_q[12]
-addr_qn[13]        top    qn        u_tse.u_regfile.addr_q[13]
-addr_qn[14]        top    qn        u_tse.u_regfile.addr_q[14]
-addr_qn[15]        top    qn        u_tse.u_regfile.addr_q[15]
+addr3_qn          top    qn        u_tse.u_regfile.addr_q[3]

@@ -51,7 +51,8 @@ metal_synth:
 METAL_DELTA := eco/metal_delta.sv
 METAL_BINDINGS := eco/metal_delta.tsv
 METAL_REACH := 80
-# Each group holds one AND2, which the stop terms of the four rings take, so synthesis builds the rest without it.
+# A spare type can be barred from the delta's synthesis here; none is. Barring the AND2, of which each group holds
+# one, took the delta from 64 to 93 cells.
 METAL_DELTA_BAR :=
 METAL_DELTA_CELLS = $(filter-out $(METAL_DELTA_BAR),$(shell python3 scripts/metal_patch.py --types --spares flow/spares.tcl))
 DELTA_INPUTS = tools/delta_synth.tcl $(METAL_DELTA) flow/spares.tcl mk/metal.mk
