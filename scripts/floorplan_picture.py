@@ -51,6 +51,8 @@ MAX_FANOUT = 40
 
 SPARE_PATTERN = re.compile(r"^spare_(\d+)_(\d+)_")
 SPARE_MARKS = [("clk", "spare group, clk flop", 0x111111), ("pclk", "spare group, pclk flop", 0x00c8ff)]
+SPARE_TIE = re.compile(r"^spare_\d+_\d+_low$")
+SPARE_TAKEN = ("taken", "spare group with cells in use", 0xff2020)
 SPARE_MARK_SIZE = 3.4
 
 
@@ -196,6 +198,7 @@ def spare_clocks(path, masters):
     drivers = {}
     inputs = {}
     flops = {}
+    taken = set()
     net = None
     with open(path) as handle:
         for line in handle:
@@ -222,6 +225,13 @@ def spare_clocks(path, masters):
                     inputs[component] = net
                 elif pin == "CLK" and SPARE_PATTERN.match(component):
                     flops[component] = net
+                # A spare gate is in use when its output is on a net, and a spare flop, whose output is on its
+                # scan chain anyway, when its D pin is off its group's tie net
+                if SPARE_PATTERN.match(component):
+                    if pin == "Y" and not master.startswith(("TIE", "SDF")):
+                        taken.add(component)
+                    elif pin == "D" and master.startswith("SDF") and not SPARE_TIE.match(net):
+                        taken.add(component)
             if cut < len(line):
                 net = ""
     clocks = {}
@@ -231,7 +241,7 @@ def spare_clocks(path, masters):
                 break
             net = inputs.get(drivers[net])
         clocks[flop] = ports.get(net)
-    return clocks
+    return clocks, taken
 
 
 def seed_unit(name):
@@ -451,6 +461,7 @@ def main():
     if args.mark_spares:
         spare_layers = {clock: canvas.layer("spare_" + clock, colour, width=2, frame=0xffffff)
                         for clock, _label, colour in SPARE_MARKS}
+        spare_layers["taken"] = canvas.layer("spare_taken", 0xffffff, width=3, frame=SPARE_TAKEN[2])
 
     # Standard cells by unit
     counts = collections.Counter()
@@ -499,7 +510,9 @@ def main():
     # Spare groups at the centre of their cells
     if args.mark_spares:
         masters = {name: master for name, master, _x, _y, _orient in design["components"]}
-        clocks = spare_clocks(args.def_file, masters)
+        # A spare whose output is on a net is in use; a group with such a cell is marked as taken
+        clocks, taken = spare_clocks(args.def_file, masters)
+        taken_groups = {SPARE_PATTERN.match(name).groups() for name in taken}
         groups = collections.defaultdict(list)
         for name, box in cells.items():
             match = SPARE_PATTERN.match(name)
@@ -514,10 +527,13 @@ def main():
             x = sum(point[0] for point in points) / len(points)
             y = sum(point[1] for point in points) / len(points)
             half = SPARE_MARK_SIZE / 2
-            canvas.box(spare_layers[clock], x - half, y - half, x + half, y + half)
             marks[clock] += 1
-        print("picture: %d spare groups, %d with a clk flop, %d with a pclk flop"
-              % (len(groups), marks["clk"], marks["pclk"]))
+            if group in taken_groups:
+                clock = "taken"
+                marks[clock] += 1
+            canvas.box(spare_layers[clock], x - half, y - half, x + half, y + half)
+        print("picture: %d spare groups, %d with a clk flop, %d with a pclk flop, %d with cells in use (%d cells)"
+              % (len(groups), marks["clk"], marks["pclk"], marks["taken"], len(taken)))
 
     # Die and core outlines
     canvas.frame(die_layer, die[0], die[1], die[2], die[3], 0.45)
@@ -593,6 +609,8 @@ def main():
     entries.append(([core_layer], "core outline"))
     if args.mark_spares:
         entries += [([spare_layers[clock]], "%s (%d)" % (label, marks[clock])) for clock, label, _colour in SPARE_MARKS]
+        if marks["taken"]:
+            entries.append(([spare_layers["taken"]], "%s (%d)" % (SPARE_TAKEN[1], marks["taken"])))
     text_size = 2.0
     swatch = (3.6, 2.6)
     row_height = 4.2
