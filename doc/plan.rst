@@ -1001,13 +1001,18 @@ In the RTL each lane gains two registers in ``tse_lane_regs`` beside
 ``freeze_q``, on the ungated core clock and cleared by the lane's core reset.
 ``trigger_q`` loads bit 1 of a ``RING_CTRL`` write in the cycle in which
 ``freeze_q`` loads bit 0. ``triggered_q`` is set by a written event while
-``trigger_q`` is set, and cleared by a ``RING_CTRL`` write with bit 2 set, so a
-capture wins over a clear in the same cycle. The ring is stopped through its
+``trigger_q`` is set, and cleared by a ``RING_CTRL`` write with bit 2 set, so
+a capture wins over a clear in the same cycle. The ring is stopped through its
 existing freeze input, which the lane registers drive with ``freeze_q |
 triggered_q``, so a triggered ring drops, counts and serves reads exactly as a
 frozen one does. The ring reports each event that it writes on one new output
-(its write term), which the checker passes up as ``ring_written``. No clock
-gate, reset, memory port or port of the block changes.
+(its write term, cleared in the ring's reset as the input of its write
+register is), which the checker passes up as ``ring_written``. The lane
+registers and the ring take their resets from two registers of the lane that
+load the same input every cycle, so the reset term changes no outcome; it
+makes ``ring_written`` the very net that the layout has at that register's D
+pin, which the metal-only change reads. No clock gate, reset, memory port or
+port of the block changes.
 
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,11 +8,13 @@
    output [7:0]  ptr,
    output        wrapped,
    output [15:0] dropped
-@@ -62,6 +63,7 @@
+@@ -62,6 +63,9 @@
      end
    end
  
-+  assign written = event_write;
++  // The write term as the write register takes it, cleared in the ring's reset
++  assign written = event_write & ~rst;
++
    assign ptr = write_ptr;
    assign wrapped = wrap_flag;
    assign dropped = drop_count;
