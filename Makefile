@@ -165,10 +165,10 @@ route_check: route
 # Continuous integration
 # Five sequences run side by side, each with its own log lines and exit status: the base's source groups, the
 # base's flow with the stall revision's ECO, the same two for the derivative, whose flow ends with the metal
-# revision's ECO and the proof of its RTL against its synthesis, and the metal revision's source groups. The proof
-# of the metal revision's routed netlist ends undecided and is left to its sign-off target, and the mutants of the
-# derivative and of the metal revision to the whole sign-off, because their RTL is the base's frozen RTL at four
-# lanes, whose mutants run here, and a small patch of it.
+# revision's ECO and its proof (the patched RTL against its synthesis, then that against the routed netlist), and
+# the metal revision's source groups. The mutants of the derivative and of the metal revision are left to the whole
+# sign-off, because their RTL is the base's frozen RTL at four lanes, whose mutants run here, and a small patch of
+# it.
 CI_X4_GROUPS := lock,design,bench,coverage
 CI_SEQUENCES := base_groups base_flow x4_groups x4_flow metal_groups
 .PHONY: $(addprefix ci_,$(CI_SEQUENCES))
@@ -177,7 +177,7 @@ ci_base_flow: place check early route_check equiv eco eco_equiv
 ci_x4_groups:
 	@$(MAKE) --no-print-directory x4_lock SIGNOFF_GROUPS=$(CI_X4_GROUPS)
 ci_x4_flow:
-	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv x4_metal_equiv_synth
+	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv x4_metal_equiv
 ci_metal_groups: x4_metal_src
 	signoff run signoff/canopy_tse_x4_metal.toml --only $(CI_X4_GROUPS) -j 4 --out build/signoff/groups_metal
 
