@@ -208,8 +208,9 @@ flow run that covers the finding.
        group list barred, and counted by type against the free spares within
        reach before the stage runs.
      - the metal ECO stage's own count, the sign-off's frozen check (base
-       layers, cells added 0) and the equivalence proof of the routed netlist
-       to the patched RTL, which is still inconclusive
+       layers, cells added 0), its ``equiv`` and ``rtl`` checks, and the
+       project's equivalence proof of the routed netlist to the patched RTL,
+       which ends equivalent since the ring's write term carries its reset
        (``runs/x4_metal.rst``)
    * - M2
      - Software arms with 0x2 and later disarms with 0x0. The write lands

@@ -273,13 +273,14 @@ x4_metal`` builds it from the derivative's routed database under
 ``build/x4_metal``, and ``make x4_metal_signoff`` signs it off and writes its
 views, with the cell name ``canopy_tse_x4``, under ``build/x4_metal/views``.
 
-The metal revision takes 87 spares (``runs/x4_metal.rst``): 24 NAND2, 19
-inverters, 17 AND2, 10 AO32, 9 OA21 and 8 flops, most of them in the groups
-around the lane registers of lanes 0, 2 and 3 and below the APB block. 937
-spares remain for a later change, with every buffer, NOR2, OR2, AO21, AO22
-and XOR2 and 56 flops (one of them on ``pclk``). The AND2s near the lane
-registers are the scarcest: a later change there is best built from NAND2s
-and inverters.
+The metal revision takes 72 spares (``runs/x4_metal.rst``): 24 NAND2, 18
+inverters, 9 AO32, 8 OA21, 4 AND2, 1 AO21 and 8 flops, in 16 groups: 15 around
+the lane registers and, for the ``ID`` term, one west of the APB block. 952
+spares remain for a later change, with every buffer, NOR2, OR2, AO22 and XOR2,
+60 AND2, 63 AO21 and 56 flops (one of them on ``pclk``). The groups around the
+lane registers of lanes 0, 2 and 3 have given most of their NAND2s and
+inverters: a later change there is best built from the NOR2s, OR2s and AO22s
+that stay.
 
 Estimates
 ---------

@@ -199,13 +199,23 @@ figure was not read.
      - 0 router markers
      - 18,297 (cells), 8,427 (macros)
      - ``x4_spares.rst``
-   * - x4_metal
+   * - x4_metal (first layout)
      - ``e3d7c13``
-     - metal revision, metal-only ECO on the derivative with spares: frozen check and own checks pass, proof inconclusive, whole sign-off not run
-     - +10.3 (flow)
+     - metal revision, metal-only ECO on the derivative with spares: frozen check and own checks pass, proof inconclusive; sign-off equiv and slack pass, electrical fails on one slew (339 ps, limit 320 ps)
+     - +19.5
      - 0
-     - +10.3 (FF, flow)
+     - +5.3 (FF)
      - 0
      - 0 router markers
      - not read
+     - ``x4_metal.rst``
+   * - x4_metal
+     - ``692c467``, ``6797ce2``
+     - metal revision with the ``ID`` term from the old read data: whole sign-off at ``692c467`` (28 passed, rtl failed on the ring's reset term, ``runs/signoff.csv`` rows written), then rtl, equiv, bench, coverage and mutants pass at ``6797ce2`` with the layout unchanged; own checks, proof and views pass
+     - +19.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers
+     - 18,297 (cells), 8,427 (macros)
      - ``x4_metal.rst``

@@ -690,6 +690,11 @@ with seeds 1, 2 and 3, with ``FIGURE lane_gbps`` 188.82 and ``FIGURE
 gen_latency`` 7. The four metal cases add 69,630 ``clk`` cycles (47 us) to
 the 705,598 of the derivative's runs, about 10%.
 
+At commit ``6797ce2`` the ring's new output gained the ring's reset term
+(``x4_metal.rst``, section The rtl miss), which changes no outcome. The
+sign-off's bench (16 of 16 items), coverage and mutants groups passed again
+on the patched RTL of that commit, with the same survivors 97 and 102.
+
 Faults
 ~~~~~~
 
