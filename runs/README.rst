@@ -219,3 +219,13 @@ figure was not read.
      - 0 router markers
      - 18,297 (cells), 8,427 (macros)
      - ``x4_metal.rst``
+   * - release30
+     - ``fa47538``
+     - release 3.0 in progress: the base's release run from a clean clone, record compared, SIGNOFF PASS (29 passed), own checks and views pass; the stall revision, derivative and metal revision not yet run
+     - +11.6 (base)
+     - 0
+     - +7.3 (FF, base)
+     - 0
+     - 0 router markers
+     - 13,582 (cells), 6,320 (macros)
+     - ``release30.rst``
