@@ -204,7 +204,8 @@ left holding a request. These are the outcomes that you see:
        which takes at most 3 ``pclk`` cycles; ``CORE_STATUS[0]`` falls then,
        and from that cycle on every access is served normally
    * - first access after ``presetn`` rises
-     - served normally
+     - served normally; an access whose setup phase is sampled before edge 3
+       after the rise takes one more wait state
 
 Address map
 -----------
@@ -229,8 +230,9 @@ windows hold no register.
      - ``STATUS``
      - RO, W1C
      - [0] swap_pending, from the ``SWAP`` write until the swap applies;
-       [1] gen_stage_busy, from the start of the frame that accepts the swap
-       until the start of the second frame after it; [2] chk_stage_armed
+       [1] gen_stage_busy, from the start of the frame that accepts a swap
+       with ``GEN_STAGE_CH.valid`` set until the start of the second frame
+       after it; [2] chk_stage_armed
        (these three read only);
        [8] gen_rate_error, [9] pulse_overrun, [10] chk_rate_error (sticky, write 1
        to clear)
@@ -245,19 +247,21 @@ windows hold no register.
    * - 0x014
      - ``GEN_STAGE_CH``
      - RW
-     - [6:0] channel, [31] valid (staged rate goes with the next swap)
+     - [6:0] channel, [31] valid (staged rate goes with the next swap);
+       reset 0
    * - 0x018, 0x01C
      - ``GEN_STAGE_LO``, ``GEN_STAGE_HI``
      - RW
-     - staged generator rate fields, bits 31:0 and 63:32
+     - staged generator rate fields, bits 31:0 and 63:32; reset 0
    * - 0x020
      - ``CHK_STAGE_CH``
      - RW
-     - [6:0] channel, [31] arm; the arm bit clears when the rate takes effect
+     - [6:0] channel, [31] arm; the arm bit clears when the rate takes
+       effect; reset 0
    * - 0x024, 0x028
      - ``CHK_STAGE_LO``, ``CHK_STAGE_HI``
      - RW
-     - staged checker rate fields
+     - staged checker rate fields; reset 0
    * - 0x02C
      - ``RESTART``
      - WO
@@ -605,13 +609,15 @@ window and keeps it as the ring's newest entry.
      -
 
 Each event that the checker reports in a ``clk`` cycle is either written to
-the ring or dropped. It is written if ``freeze`` and ``triggered`` are both
-clear in that cycle, and otherwise it is dropped and counted in
-``RING_PTR[31:16]``. A written event that finds ``trigger`` set sets
-``triggered`` from the next cycle on. ``trigger`` does not clear itself, so
-the captured event stays the newest entry, at ``RING_PTR[7:0]`` - 1 modulo
-256, until software clears ``triggered``. Then the next written event
-triggers again unless ``trigger`` was cleared by the same write.
+the ring or dropped. An errored word sampled at the west ports at edge *e* is
+written to the ring, or dropped, at edge *e* + 8. It is written if ``freeze``
+and ``triggered`` are both clear in the cycle before that edge, and otherwise
+it is dropped and counted in ``RING_PTR[31:16]``. A written event that finds
+``trigger`` set sets ``triggered`` from the next cycle on. ``trigger`` does
+not clear itself, so the captured event stays the newest entry, at
+``RING_PTR[7:0]`` - 1 modulo 256, until software clears ``triggered``. Then
+the next written event triggers again unless ``trigger`` was cleared by the
+same write.
 
 To capture an event, write 0x2 and poll until ``RING_CTRL`` reads with bit 2
 set. Read the entries, then write 0x4 to clear ``triggered`` and disarm, or

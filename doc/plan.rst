@@ -74,7 +74,8 @@ starts one without a pulse. This gives the following outcomes.
 * A pulse that comes while a frame is still being sent is kept pending, and
   the next frame starts right after the current one ends.
 * A pulse that comes while one is already pending is dropped and sets
-  ``STATUS.pulse_overrun``.
+  ``STATUS.pulse_overrun``. A pulse sampled at the edge before a frame start
+  that clears the flag sets the flag again, with no overrun.
 * A missing pulse leaves the lane idle after the frame's last word, with
   ``gen_valid`` low, until the next pulse.
 
@@ -159,7 +160,8 @@ Word-level sigma-delta
 Within a frame, the word step uses
 
 * r' = r + d and q' = q, except that r' = 0 and q' = q + 1 when r + d
-  equals ``W``;
+  equals ``W``. r' is kept to 10 bits, so r = 1023 with d = 1 gives r' = 0,
+  and q' stays 31 when q is 31;
 * an accumulator ``acc`` of 10 bits that is 0 before the channel's first word
   of the frame.
 
@@ -216,8 +218,9 @@ would lock the sequence at zero, is replaced by 0x7FFFFFFF. It keeps the Cm
 that was signalled for the frame (``d`` = ``d_next``) and continues the Cn
 accumulator. A restart that a core reset requested also clears ``d``, ``d_next``
 and the Cn accumulator before the frame's first step, so that every context
-starts from a known value whatever the memory held. Software must not change
-``SEED`` while a restart is pending.
+starts from a known value whatever the memory held. A restart takes ``SEED``
+as it stands when its word enters G2, so a ``SEED`` write applies to every
+restart taken after it.
 
 Live resize
 ~~~~~~~~~~~
@@ -506,7 +509,9 @@ counts every received frame start since reset in ``CHK_FRAME_NO`` (16 bits,
 wrapping), whether or not it is enabled, and the word position of a word is
 the number of cycles since its frame's start, which saturates at 1023. Armed
 checker staging takes effect at the next received frame start even while the
-checker is disabled.
+checker is disabled. Clearing ``CTRL.chk_enable`` stops processing from the
+next received word, and processing resumes at the next received frame start
+after it is set again.
 
 Received Cm
 ~~~~~~~~~~~
@@ -695,10 +700,12 @@ which must see the reset in both domains at once.
    * - ``rst_n``
      - 32 ``clk`` cycles and 3 ``pclk`` cycles
      - the lanes (frame control, calendars' valid bits, pending flags,
-       status, sync flags, counters of the lane registers, the ring pointer),
-       and the core half of the bridge. Every generator restart flag is set,
-       and the error counters are cleared in the 128 cycles after release.
-       The rate, state and ring memories keep their contents.
+       status, sync flags, counters of the lane registers, the ring pointer,
+       the generator and checker staging registers, the holding register and
+       the high-half latch), and the core half of the bridge. Every
+       generator restart flag is set, and the error counters are cleared in
+       the 128 cycles after release. The rate, state and ring memories keep
+       their contents.
    * - ``presetn``
      - 3 ``pclk`` cycles and 3 ``clk`` cycles
      - the APB slave, its local registers (``SCRATCH``), and the APB half of
