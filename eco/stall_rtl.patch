@@ -133,11 +133,12 @@
    assign g0_gate_en = g0_advance | rst;
  
    tse_clock_gate u_g0_gate (
-@@ -132,11 +145,23 @@
+@@ -132,12 +145,24 @@
      end
    end
  
 -  // Track the pending pulse, the frame and the swap
+-  // The length is taken only at a frame start, so word 0 compares with the CTRL field while last_word loads.
 -  always_ff @(posedge g0_clk) begin
 +  // Take frame pulses and swap requests at every edge
 +  // These flags run on the core clock because a held edge stops the G0 clock, and only their clearing waits for an edge that is not held.
@@ -154,12 +155,13 @@
 +  end
 +
 +  // Track the frame and the swap
++  // The length is taken only at a frame start, so word 0 compares with the CTRL field while last_word loads.
 +  always_ff @(posedge g0_clk) begin
 +    if (rst) begin
        g0_active      <= 1'b0;
        g0_last        <= 1'b0;
        g0_start       <= 1'b0;
-@@ -144,7 +169,6 @@
+@@ -145,7 +170,6 @@
        g0_word        <= 10'd0;
        g0_slot        <= 7'd0;
        last_word      <= 10'd1023;
@@ -167,24 +169,23 @@
        swap_accepted  <= 1'b0;
        stage_phase    <= STAGE_IDLE;
        stage_clear_q  <= 1'b0;
-@@ -152,8 +176,6 @@
+@@ -153,15 +177,12 @@
        commit_wait    <= 1'b0;
        commit_now     <= 1'b0;
      end else begin
 -      pending        <= frame_pulse | (pending & ~frame_begin);
 -      overrun        <= frame_pulse & pending & ~frame_begin;
        g0_active      <= frame_begin | frame_continue;
-       g0_last        <= (word_next == last_word);
+       g0_last        <= frame_begin ? (frame_words == 10'd1) : (word_next == last_word);
        g0_start       <= frame_begin;
-@@ -161,7 +183,6 @@
+       g0_valid       <= (frame_begin | frame_continue) & entry_next[7];
        g0_word        <= word_next;
        g0_slot        <= frame_begin ? 7'd0 : slot_next;
-       last_word      <= frame_words - 10'd1;
 -      swap_requested <= (swap_requested & ~swap_accept) | swap_request;
        swap_accepted  <= (swap_accepted & ~swap_apply) | swap_accept;
        stage_clear_q  <= frame_begin & (stage_phase == STAGE_APPLIED);
        commit_wait    <= frame_begin & (stage_phase == STAGE_ACCEPTED);
-@@ -188,7 +209,10 @@
+@@ -189,7 +210,10 @@
    logic        stage_clk;
    logic [6:0]  staged_ch;
    logic [63:0] staged_rate;
@@ -195,7 +196,7 @@
    assign stage_gate_en = (g0_advance & stage_take) | rst;
  
    tse_clock_gate u_stage_gate (
-@@ -205,7 +229,7 @@
+@@ -206,7 +230,7 @@
  
    assign swap_pending      = swap_requested | swap_accepted;
    assign stage_busy        = (stage_phase != STAGE_IDLE);
@@ -204,7 +205,7 @@
    assign pulse_overrun_set = overrun;
    assign frame_no          = frame_count;
  
-@@ -232,7 +256,15 @@
+@@ -233,7 +257,15 @@
    assign g0_cold    = g0_restart & cold[g0_ch];
    assign take_hot   = g0_restart ? g0_hot : 128'd0;
  
@@ -221,7 +222,7 @@
  
    tse_clock_gate u_flag_gate (
      .clk         (clk),
-@@ -269,7 +301,7 @@
+@@ -270,7 +302,7 @@
    logic       g0_stage_accepted;
    logic       g0_stage_applied;
  
@@ -230,7 +231,7 @@
    assign g0_staged         = g0_valid & (g0_ch == staged_ch);
    assign g0_stage_accepted = g0_staged & (stage_phase == STAGE_ACCEPTED);
    assign g0_stage_applied  = g0_staged & (stage_phase == STAGE_APPLIED);
-@@ -355,7 +387,7 @@
+@@ -356,7 +388,7 @@
    assign rate_mem_wr_en   = commit_now | rate_wr_req;
    assign rate_mem_wr_addr = commit_now ? staged_ch : rate_wr_ch;
    assign rate_mem_wr_data = commit_now ? staged_rate : rate_wr_data;
@@ -239,7 +240,7 @@
  
    // Skip the state read that meets its own write-back, the bypass covers it
    assign state_hit        = g3_valid & (g3_ch == g1_ch);
-@@ -375,12 +407,22 @@
+@@ -376,12 +408,22 @@
    // Read the rate memory from G0, a cycle ahead of the state memory, so that the rate terms get a cycle of their own.
    // A cycle without a G0 word reads the software channel ahead of its request, because a software rate read issues only when G1 is empty.
    // rd_ch and rd_sel must therefore be stable for a cycle before rd_req rises.
@@ -267,7 +268,7 @@
    assign state_rd_addr = g1_valid ? g1_ch : rd_ch;
  
    // Write back the loop result one edge after the G3 register
-@@ -413,7 +455,7 @@
+@@ -414,7 +456,7 @@
    logic forward_gate_en;
    logic forward_clk;
  
@@ -276,7 +277,7 @@
  
    tse_clock_gate u_forward_gate (
      .clk         (clk),
-@@ -444,10 +486,10 @@
+@@ -445,10 +487,10 @@
  
    assign late_forward      = rate_forward | g1_forward;
    assign late_forward_data = rate_forward ? rate_mem_wr_data : g1_forward_data;
@@ -289,7 +290,7 @@
  
    tse_clock_gate u_rate_gate (
      .clk         (clk),
-@@ -464,7 +506,8 @@
+@@ -465,7 +507,8 @@
    logic rd_gate_en;
    logic rd_clk;
  
@@ -299,7 +300,7 @@
  
    tse_clock_gate u_rd_gate (
      .clk         (clk),
-@@ -510,7 +553,7 @@
+@@ -511,7 +554,7 @@
    logic        gm_stage_accepted;
    logic        gm_stage_applied;
  
@@ -308,7 +309,7 @@
  
    tse_clock_gate u_gm_gate (
      .clk         (clk),
-@@ -579,7 +622,7 @@
+@@ -580,7 +623,7 @@
    logic [2:0]   match;
    logic [3:0]   pick;
  
@@ -317,7 +318,7 @@
  
    tse_clock_gate u_g2_gate (
      .clk         (clk),
-@@ -689,7 +732,7 @@
+@@ -690,7 +733,7 @@
    logic [4:0]  loop_bytes;
    logic        loop_rate_error;
  
@@ -326,7 +327,7 @@
  
    tse_clock_gate u_g3_gate (
      .clk         (clk),
-@@ -744,7 +787,7 @@
+@@ -745,7 +788,7 @@
      g3_cm_base     <= g2_cm_base;
    end
  
@@ -335,7 +336,7 @@
  
    // G4 sequence expansion
  
-@@ -757,7 +800,7 @@
+@@ -758,7 +801,7 @@
    logic [15:0]  g4_cm;
    logic [127:0] expand_seq;
  
@@ -344,7 +345,7 @@
  
    tse_clock_gate u_g4_gate (
      .clk         (clk),
-@@ -803,7 +846,7 @@
+@@ -804,7 +847,7 @@
    logic [15:0]  g5_cm;
    logic [127:0] packed_data;
  
@@ -353,7 +354,7 @@
  
    tse_clock_gate u_g5_gate (
      .clk         (clk),
-@@ -859,8 +902,8 @@
+@@ -860,8 +903,8 @@
        gen_frame_start <= 1'b0;
      end else begin
        g6_active       <= g5_active;

@@ -133,6 +133,7 @@ module tse_gen (
   end
 
   // Track the pending pulse, the frame and the swap
+  // The length is taken only at a frame start, so word 0 compares with the CTRL field while last_word loads.
   always_ff @(posedge g0_clk) begin
     if (rst) begin
       pending        <= 1'b0;
@@ -155,18 +156,18 @@ module tse_gen (
       pending        <= frame_pulse | (pending & ~frame_begin);
       overrun        <= frame_pulse & pending & ~frame_begin;
       g0_active      <= frame_begin | frame_continue;
-      g0_last        <= (word_next == last_word);
+      g0_last        <= frame_begin ? (frame_words == 10'd1) : (word_next == last_word);
       g0_start       <= frame_begin;
       g0_valid       <= (frame_begin | frame_continue) & entry_next[7];
       g0_word        <= word_next;
       g0_slot        <= frame_begin ? 7'd0 : slot_next;
-      last_word      <= frame_words - 10'd1;
       swap_requested <= (swap_requested & ~swap_accept) | swap_request;
       swap_accepted  <= (swap_accepted & ~swap_apply) | swap_accept;
       stage_clear_q  <= frame_begin & (stage_phase == STAGE_APPLIED);
       commit_wait    <= frame_begin & (stage_phase == STAGE_ACCEPTED);
       commit_now     <= commit_wait;
       if (frame_begin) begin
+        last_word   <= frame_words - 10'd1;
         frame_count <= frame_count + 16'd1;
         if (stage_phase == STAGE_ACCEPTED) begin
           stage_phase <= STAGE_APPLIED;
