@@ -81,7 +81,7 @@
    logic [31:0] high_latch;
    logic [31:0] low_hold;
  
-@@ -333,7 +336,7 @@
+@@ -336,7 +339,7 @@
        6'd17:            control_rdata = in_sync[63:32];
        6'd18:            control_rdata = in_sync[95:64];
        6'd19:            control_rdata = in_sync[127:96];
@@ -90,7 +90,7 @@
        REG_RING_PTR:     control_rdata = {ring_dropped, 7'd0, ring_wrapped, ring_ptr};
        default:          control_rdata = 32'd0;
      endcase
-@@ -540,6 +543,7 @@
+@@ -543,6 +546,7 @@
        ctrl_frame_words <= 10'd0;
        seed_q <= 31'd0;
        freeze_q <= 1'b0;
@@ -98,7 +98,7 @@
      end else begin
        if (write_ctrl) begin
          ctrl_gen_enable <= cmd_wdata[0];
-@@ -551,6 +555,7 @@
+@@ -554,6 +558,7 @@
        end
        if (write_ring_ctrl) begin
          freeze_q <= cmd_wdata[0];
@@ -106,7 +106,7 @@
        end
      end
    end
-@@ -561,10 +566,12 @@
+@@ -564,10 +569,12 @@
        sticky_gen_rate <= 1'b0;
        sticky_overrun <= 1'b0;
        sticky_chk_rate <= 1'b0;
@@ -119,7 +119,7 @@
      end
    end
  
-@@ -670,7 +677,7 @@
+@@ -673,7 +680,7 @@
    assign chk_stage_armed = chk_stage_arm_q;
    assign chk_stage_ch = chk_stage_ch_q;
    assign chk_stage_rate = {chk_stage_hi, chk_stage_lo};

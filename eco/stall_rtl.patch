@@ -79,7 +79,7 @@
    output [6:0]   restart_ch,
    output         gen_rate_wr_req,
    input          gen_rate_wr_ack,
-@@ -437,7 +438,10 @@
+@@ -440,7 +441,10 @@
            state <= SELECT;
          end
          SELECT: begin
@@ -91,7 +91,7 @@
          end
          FETCH: begin
            state <= EXECUTE;
-@@ -620,7 +624,7 @@
+@@ -623,7 +627,7 @@
        cal_wr_en_q <= 1'b0;
      end else begin
        swap_request_q <= write_swap & cmd_wdata[0];
@@ -196,16 +196,23 @@
    assign stage_gate_en = (g0_advance & stage_take) | rst;
  
    tse_clock_gate u_stage_gate (
-@@ -206,7 +230,7 @@
+@@ -205,11 +229,13 @@
+   end
  
    assign swap_pending      = swap_requested | swap_accepted;
-   assign stage_busy        = (stage_phase != STAGE_IDLE);
+-  assign stage_busy        = (stage_phase != STAGE_IDLE);
 -  assign stage_clear       = stage_clear_q;
 +  assign stage_clear       = stage_clear_q & g0_advance;
    assign pulse_overrun_set = overrun;
    assign frame_no          = frame_count;
  
-@@ -233,7 +257,15 @@
++  // Stay busy while a hold delays the clear of the staging valid bit, so that no staging write lands before it
++  assign stage_busy = (stage_phase != STAGE_IDLE) | (stage_clear_q & ~g0_advance);
++
+   // Restart and cold flags, first-word bitmap
+ 
+   logic         flag_gate_en;
+@@ -233,7 +259,15 @@
    assign g0_cold    = g0_restart & cold[g0_ch];
    assign take_hot   = g0_restart ? g0_hot : 128'd0;
  
@@ -222,7 +229,7 @@
  
    tse_clock_gate u_flag_gate (
      .clk         (clk),
-@@ -270,7 +302,7 @@
+@@ -270,7 +304,7 @@
    logic       g0_stage_accepted;
    logic       g0_stage_applied;
  
@@ -231,7 +238,7 @@
    assign g0_staged         = g0_valid & (g0_ch == staged_ch);
    assign g0_stage_accepted = g0_staged & (stage_phase == STAGE_ACCEPTED);
    assign g0_stage_applied  = g0_staged & (stage_phase == STAGE_APPLIED);
-@@ -356,7 +388,7 @@
+@@ -356,7 +390,7 @@
    assign rate_mem_wr_en   = commit_now | rate_wr_req;
    assign rate_mem_wr_addr = commit_now ? staged_ch : rate_wr_ch;
    assign rate_mem_wr_data = commit_now ? staged_rate : rate_wr_data;
@@ -240,7 +247,7 @@
  
    // Skip the state read that meets its own write-back, the bypass covers it
    assign state_hit        = g3_valid & (g3_ch == g1_ch);
-@@ -376,12 +408,22 @@
+@@ -376,12 +410,22 @@
    // Read the rate memory from G0, a cycle ahead of the state memory, so that the rate terms get a cycle of their own.
    // A cycle without a G0 word reads the software channel ahead of its request, because a software rate read issues only when G1 is empty.
    // rd_ch and rd_sel must therefore be stable for a cycle before rd_req rises.
@@ -268,7 +275,7 @@
    assign state_rd_addr = g1_valid ? g1_ch : rd_ch;
  
    // Write back the loop result one edge after the G3 register
-@@ -414,7 +456,7 @@
+@@ -414,7 +458,7 @@
    logic forward_gate_en;
    logic forward_clk;
  
@@ -277,7 +284,7 @@
  
    tse_clock_gate u_forward_gate (
      .clk         (clk),
-@@ -445,10 +487,10 @@
+@@ -445,10 +489,10 @@
  
    assign late_forward      = rate_forward | g1_forward;
    assign late_forward_data = rate_forward ? rate_mem_wr_data : g1_forward_data;
@@ -290,7 +297,7 @@
  
    tse_clock_gate u_rate_gate (
      .clk         (clk),
-@@ -465,7 +507,8 @@
+@@ -465,7 +509,8 @@
    logic rd_gate_en;
    logic rd_clk;
  
@@ -300,7 +307,7 @@
  
    tse_clock_gate u_rd_gate (
      .clk         (clk),
-@@ -511,7 +554,7 @@
+@@ -511,7 +556,7 @@
    logic        gm_stage_accepted;
    logic        gm_stage_applied;
  
@@ -309,7 +316,7 @@
  
    tse_clock_gate u_gm_gate (
      .clk         (clk),
-@@ -580,7 +623,7 @@
+@@ -580,7 +625,7 @@
    logic [2:0]   match;
    logic [3:0]   pick;
  
@@ -318,7 +325,7 @@
  
    tse_clock_gate u_g2_gate (
      .clk         (clk),
-@@ -690,7 +733,7 @@
+@@ -690,7 +735,7 @@
    logic [4:0]  loop_bytes;
    logic        loop_rate_error;
  
@@ -327,7 +334,7 @@
  
    tse_clock_gate u_g3_gate (
      .clk         (clk),
-@@ -745,7 +788,7 @@
+@@ -745,7 +790,7 @@
      g3_cm_base     <= g2_cm_base;
    end
  
@@ -336,7 +343,7 @@
  
    // G4 sequence expansion
  
-@@ -758,7 +801,7 @@
+@@ -758,7 +803,7 @@
    logic [15:0]  g4_cm;
    logic [127:0] expand_seq;
  
@@ -345,7 +352,7 @@
  
    tse_clock_gate u_g4_gate (
      .clk         (clk),
-@@ -804,7 +847,7 @@
+@@ -804,7 +849,7 @@
    logic [15:0]  g5_cm;
    logic [127:0] packed_data;
  
@@ -354,7 +361,7 @@
  
    tse_clock_gate u_g5_gate (
      .clk         (clk),
-@@ -860,8 +903,8 @@
+@@ -860,8 +905,8 @@
        gen_frame_start <= 1'b0;
      end else begin
        g6_active       <= g5_active;

@@ -252,9 +252,11 @@ module tse_lane_regs (
   wire chk_stage_reg = (dec_index >= REG_CHK_STAGE_CH) & (dec_index <= REG_CHK_STAGE_HI);
   wire mapped = dec_control | dec_shadow | dec_active | dec_wide;
   wire fixed_err = ~mapped | cmd_write & ((dec_control & control_ro) | dec_active | (dec_wide & ~dec_rate));
-  wire swap_guard = cmd_write & ((dec_control & ((dec_index == REG_SWAP) | gen_stage_reg)) | dec_shadow);
+  wire swap_guard = cmd_write & dec_shadow;
   wire arm_guard = cmd_write & dec_control & chk_stage_reg;
-  wire rate_guard = cmd_write & dec_wide & dec_rate & dec_high & ~dec_chk & gen_stage_valid_q & (gen_stage_ch_q == entry_index[6:0]);
+  wire stage_write = cmd_write & dec_control & ((dec_index == REG_SWAP) | gen_stage_reg);
+  wire staged_rate_write = cmd_write & dec_wide & dec_rate & dec_high & ~dec_chk & gen_stage_valid_q & (gen_stage_ch_q == entry_index[6:0]);
+  wire rate_guard = stage_write | staged_rate_write;
 
   logic fixed_err_q;
   logic read_defer_q;
@@ -278,8 +280,9 @@ module tse_lane_regs (
     end
   end
 
-  // Refuse writes that would meet a swap, an armed checker stage or a staged commit
-  // The generator's status is taken a cycle late to keep it off the write enables.
+  // Refuse writes that would meet a swap, an armed checker stage or a staged rate
+  // The generator's status is taken a cycle late to keep it off the write enables. The staging registers and SWAP
+  // stay refused until the first resize has cleared the staging valid bit, so that no second resize is lost to it.
   logic swap_pending_q;
   logic stage_busy_q;
 
