@@ -38,7 +38,7 @@
      .dropped(ring_dropped)
 --- a/rtl/tse_lane.sv
 +++ b/rtl/tse_lane.sv
-@@ -85,6 +85,7 @@
+@@ -89,6 +89,7 @@
    wire [7:0]   ring_ptr;
    wire         ring_wrapped;
    wire [15:0]  ring_dropped;
@@ -46,7 +46,7 @@
    wire [127:0] in_sync;
    wire [31:0]  cm_err_count;
    wire [31:0]  sync_loss_count;
-@@ -171,6 +172,7 @@
+@@ -175,6 +176,7 @@
      .ring_ptr(ring_ptr),
      .ring_wrapped(ring_wrapped),
      .ring_dropped(ring_dropped),
@@ -54,7 +54,7 @@
      .in_sync(in_sync),
      .cm_err_count(cm_err_count),
      .sync_loss_count(sync_loss_count),
-@@ -235,6 +237,7 @@
+@@ -240,6 +242,7 @@
      .ring_ptr(ring_ptr),
      .ring_wrapped(ring_wrapped),
      .ring_dropped(ring_dropped),
@@ -64,7 +64,7 @@
      .sync_loss_count(sync_loss_count),
 --- a/rtl/tse_lane_regs.sv
 +++ b/rtl/tse_lane_regs.sv
-@@ -60,6 +60,7 @@
+@@ -61,6 +61,7 @@
    input  [7:0]   ring_ptr,
    input          ring_wrapped,
    input  [15:0]  ring_dropped,
@@ -72,7 +72,7 @@
    input  [127:0] in_sync,
    input  [31:0]  cm_err_count,
    input  [31:0]  sync_loss_count,
-@@ -223,6 +224,8 @@
+@@ -224,6 +225,8 @@
    logic [31:0] chk_stage_lo;
    logic [31:0] chk_stage_hi;
    logic        freeze_q;
@@ -81,7 +81,7 @@
    logic [31:0] high_latch;
    logic [31:0] low_hold;
  
-@@ -336,7 +339,7 @@
+@@ -337,7 +340,7 @@
        6'd17:            control_rdata = in_sync[63:32];
        6'd18:            control_rdata = in_sync[95:64];
        6'd19:            control_rdata = in_sync[127:96];
@@ -90,7 +90,7 @@
        REG_RING_PTR:     control_rdata = {ring_dropped, 7'd0, ring_wrapped, ring_ptr};
        default:          control_rdata = 32'd0;
      endcase
-@@ -543,6 +546,7 @@
+@@ -556,6 +559,7 @@
        ctrl_frame_words <= 10'd0;
        seed_q <= 31'd0;
        freeze_q <= 1'b0;
@@ -98,7 +98,7 @@
      end else begin
        if (write_ctrl) begin
          ctrl_gen_enable <= cmd_wdata[0];
-@@ -554,6 +558,7 @@
+@@ -567,6 +571,7 @@
        end
        if (write_ring_ctrl) begin
          freeze_q <= cmd_wdata[0];
@@ -106,7 +106,7 @@
        end
      end
    end
-@@ -564,10 +569,12 @@
+@@ -577,10 +582,12 @@
        sticky_gen_rate <= 1'b0;
        sticky_overrun <= 1'b0;
        sticky_chk_rate <= 1'b0;
@@ -119,7 +119,7 @@
      end
    end
  
-@@ -673,7 +680,7 @@
+@@ -687,7 +694,7 @@
    assign chk_stage_armed = chk_stage_arm_q;
    assign chk_stage_ch = chk_stage_ch_q;
    assign chk_stage_rate = {chk_stage_hi, chk_stage_lo};

@@ -1,6 +1,6 @@
 --- a/rtl/canopy_tse.sv
 +++ b/rtl/canopy_tse.sv
-@@ -165,6 +165,7 @@
+@@ -166,6 +166,7 @@
      .gen_valid(gen_valid[0]),
      .gen_frame_start(gen_frame_start[0]),
      .gen_cm(gen_cm[16*0 +: 16]),
@@ -8,7 +8,7 @@
      .chk_data(chk_data[128*0 +: 128]),
      .chk_channel(chk_channel[7*0 +: 7]),
      .chk_valid(chk_valid[0]),
-@@ -189,6 +190,7 @@
+@@ -191,6 +192,7 @@
      .gen_valid(gen_valid[1]),
      .gen_frame_start(gen_frame_start[1]),
      .gen_cm(gen_cm[16*1 +: 16]),
@@ -16,7 +16,7 @@
      .chk_data(chk_data[128*1 +: 128]),
      .chk_channel(chk_channel[7*1 +: 7]),
      .chk_valid(chk_valid[1]),
-@@ -214,6 +216,7 @@
+@@ -217,6 +219,7 @@
        .gen_valid(gen_valid[2]),
        .gen_frame_start(gen_frame_start[2]),
        .gen_cm(gen_cm[16*2 +: 16]),
@@ -24,7 +24,7 @@
        .chk_data(chk_data[128*2 +: 128]),
        .chk_channel(chk_channel[7*2 +: 7]),
        .chk_valid(chk_valid[2]),
-@@ -240,6 +243,7 @@
+@@ -244,6 +247,7 @@
        .gen_valid(gen_valid[3]),
        .gen_frame_start(gen_frame_start[3]),
        .gen_cm(gen_cm[16*3 +: 16]),
@@ -34,7 +34,7 @@
        .chk_valid(chk_valid[3]),
 --- a/rtl/tse_lane.sv
 +++ b/rtl/tse_lane.sv
-@@ -10,6 +10,7 @@
+@@ -11,6 +11,7 @@
    output         gen_valid,
    output         gen_frame_start,
    output [15:0]  gen_cm,
@@ -42,7 +42,7 @@
    input  [127:0] chk_data,
    input  [6:0]   chk_channel,
    input          chk_valid,
-@@ -54,6 +55,7 @@
+@@ -58,6 +59,7 @@
    wire         gen_stage_busy;
    wire         gen_stage_clear;
    wire         restart_req;
@@ -50,7 +50,7 @@
    wire [6:0]   restart_ch;
    wire         gen_rate_wr_req;
    wire         gen_rate_wr_ack;
-@@ -137,7 +139,9 @@
+@@ -141,7 +143,9 @@
      .gen_channel(gen_channel),
      .gen_valid(gen_valid),
      .gen_frame_start(gen_frame_start),
@@ -61,7 +61,7 @@
    );
  
    tse_chk u_chk (
-@@ -206,6 +210,7 @@
+@@ -211,6 +215,7 @@
      .gen_stage_busy(gen_stage_busy),
      .gen_stage_clear(gen_stage_clear),
      .restart_req(restart_req),
@@ -71,7 +71,7 @@
      .gen_rate_wr_ack(gen_rate_wr_ack),
 --- a/rtl/tse_lane_regs.sv
 +++ b/rtl/tse_lane_regs.sv
-@@ -30,6 +30,7 @@
+@@ -31,6 +31,7 @@
    input          gen_stage_busy,
    input          gen_stage_clear,
    output         restart_req,
@@ -79,7 +79,7 @@
    output [6:0]   restart_ch,
    output         gen_rate_wr_req,
    input          gen_rate_wr_ack,
-@@ -440,7 +441,10 @@
+@@ -449,7 +450,10 @@
            state <= SELECT;
          end
          SELECT: begin
@@ -91,7 +91,7 @@
          end
          FETCH: begin
            state <= EXECUTE;
-@@ -623,7 +627,7 @@
+@@ -636,7 +640,7 @@
        cal_wr_en_q <= 1'b0;
      end else begin
        swap_request_q <= write_swap & cmd_wdata[0];
@@ -238,8 +238,13 @@
    assign g0_staged         = g0_valid & (g0_ch == staged_ch);
    assign g0_stage_accepted = g0_staged & (stage_phase == STAGE_ACCEPTED);
    assign g0_stage_applied  = g0_staged & (stage_phase == STAGE_APPLIED);
-@@ -356,7 +390,7 @@
-   assign rate_mem_wr_en   = commit_now | rate_wr_req;
+@@ -353,10 +387,11 @@
+   logic [63:0] gm_rate;
+ 
+   // Give the rate write port to the staged commit first
+-  assign rate_mem_wr_en   = commit_now | rate_wr_req;
++  // A software write reaches the memory only at the edge that takes it, so that one abandoned in a hold never lands.
++  assign rate_mem_wr_en   = commit_now | (rate_wr_req & g0_advance);
    assign rate_mem_wr_addr = commit_now ? staged_ch : rate_wr_ch;
    assign rate_mem_wr_data = commit_now ? staged_rate : rate_wr_data;
 -  assign rate_wr_ack      = rate_wr_req & ~commit_now;
@@ -247,7 +252,7 @@
  
    // Skip the state read that meets its own write-back, the bypass covers it
    assign state_hit        = g3_valid & (g3_ch == g1_ch);
-@@ -376,12 +410,22 @@
+@@ -376,12 +411,22 @@
    // Read the rate memory from G0, a cycle ahead of the state memory, so that the rate terms get a cycle of their own.
    // A cycle without a G0 word reads the software channel ahead of its request, because a software rate read issues only when G1 is empty.
    // rd_ch and rd_sel must therefore be stable for a cycle before rd_req rises.
@@ -275,7 +280,7 @@
    assign state_rd_addr = g1_valid ? g1_ch : rd_ch;
  
    // Write back the loop result one edge after the G3 register
-@@ -414,7 +458,7 @@
+@@ -414,7 +459,7 @@
    logic forward_gate_en;
    logic forward_clk;
  
@@ -284,7 +289,7 @@
  
    tse_clock_gate u_forward_gate (
      .clk         (clk),
-@@ -445,10 +489,10 @@
+@@ -445,10 +490,10 @@
  
    assign late_forward      = rate_forward | g1_forward;
    assign late_forward_data = rate_forward ? rate_mem_wr_data : g1_forward_data;
@@ -297,7 +302,7 @@
  
    tse_clock_gate u_rate_gate (
      .clk         (clk),
-@@ -465,7 +509,8 @@
+@@ -465,7 +510,8 @@
    logic rd_gate_en;
    logic rd_clk;
  
@@ -307,7 +312,7 @@
  
    tse_clock_gate u_rd_gate (
      .clk         (clk),
-@@ -511,7 +556,7 @@
+@@ -511,7 +557,7 @@
    logic        gm_stage_accepted;
    logic        gm_stage_applied;
  
@@ -316,7 +321,7 @@
  
    tse_clock_gate u_gm_gate (
      .clk         (clk),
-@@ -580,7 +625,7 @@
+@@ -580,7 +626,7 @@
    logic [2:0]   match;
    logic [3:0]   pick;
  
@@ -325,7 +330,7 @@
  
    tse_clock_gate u_g2_gate (
      .clk         (clk),
-@@ -690,7 +735,7 @@
+@@ -690,7 +736,7 @@
    logic [4:0]  loop_bytes;
    logic        loop_rate_error;
  
@@ -334,7 +339,7 @@
  
    tse_clock_gate u_g3_gate (
      .clk         (clk),
-@@ -745,7 +790,7 @@
+@@ -745,7 +791,7 @@
      g3_cm_base     <= g2_cm_base;
    end
  
@@ -343,7 +348,7 @@
  
    // G4 sequence expansion
  
-@@ -758,7 +803,7 @@
+@@ -758,7 +804,7 @@
    logic [15:0]  g4_cm;
    logic [127:0] expand_seq;
  
@@ -352,7 +357,7 @@
  
    tse_clock_gate u_g4_gate (
      .clk         (clk),
-@@ -804,7 +849,7 @@
+@@ -804,7 +850,7 @@
    logic [15:0]  g5_cm;
    logic [127:0] packed_data;
  
@@ -361,7 +366,7 @@
  
    tse_clock_gate u_g5_gate (
      .clk         (clk),
-@@ -860,8 +905,8 @@
+@@ -860,8 +906,8 @@
        gen_frame_start <= 1'b0;
      end else begin
        g6_active       <= g5_active;

@@ -158,6 +158,7 @@ module canopy_tse #(
   tse_lane u_lane_0 (
     .clk(clk),
     .rst(core_rst),
+    .apb_rst(apb_rst_clk),
     .scan_en(scan_en),
     .frame_pulse(frame_pulse_q),
     .gen_data(gen_data[128*0 +: 128]),
@@ -182,6 +183,7 @@ module canopy_tse #(
   tse_lane u_lane_1 (
     .clk(clk),
     .rst(core_rst),
+    .apb_rst(apb_rst_clk),
     .scan_en(scan_en),
     .frame_pulse(frame_pulse_q),
     .gen_data(gen_data[128*1 +: 128]),
@@ -207,6 +209,7 @@ module canopy_tse #(
     tse_lane u_lane_2 (
       .clk(clk),
       .rst(core_rst),
+      .apb_rst(apb_rst_clk),
       .scan_en(scan_en),
       .frame_pulse(frame_pulse_q),
       .gen_data(gen_data[128*2 +: 128]),
@@ -233,6 +236,7 @@ module canopy_tse #(
     tse_lane u_lane_3 (
       .clk(clk),
       .rst(core_rst),
+      .apb_rst(apb_rst_clk),
       .scan_en(scan_en),
       .frame_pulse(frame_pulse_q),
       .gen_data(gen_data[128*3 +: 128]),

@@ -154,9 +154,9 @@ module tse_apb_bridge #(
     end
   end
 
-  // The lane keeps its request through an APB reset, so only a core reset clears this flag.
+  // Either reset clears this flag, because the lanes abandon a waiting access on an APB reset too.
   always_ff @(posedge clk) begin
-    if (core_rst_clk) begin
+    if (core_half_rst) begin
       lane_busy <= 1'b0;
       lane_req <= '0;
     end else begin

@@ -3,6 +3,7 @@
 module tse_lane (
   input          clk,
   input          rst,
+  input          apb_rst,
   input          scan_en,
   input          frame_pulse,
   output [127:0] gen_data,
@@ -26,14 +27,17 @@ module tse_lane (
 
   // Reset copies, one for each unit
   // The core reset reaches every register of the lane, so it is registered once more here to keep its nets within a unit.
+  // The APB reset, which makes the lane registers abandon a waiting access, takes the same extra register.
   logic rst_gen;
   logic rst_chk;
   logic rst_regs;
+  logic apb_rst_regs;
 
   always_ff @(posedge clk) begin
     rst_gen <= rst;
     rst_chk <= rst;
     rst_regs <= rst;
+    apb_rst_regs <= apb_rst;
   end
 
   // Generator controls
@@ -181,6 +185,7 @@ module tse_lane (
   tse_lane_regs u_regs (
     .clk(clk),
     .rst(rst_regs),
+    .apb_rst(apb_rst_regs),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),

@@ -3,6 +3,7 @@
 module tse_lane_regs (
   input          clk,
   input          rst,
+  input          apb_rst,
   input          scan_en,
 
   input          reg_req,
@@ -306,7 +307,7 @@ module tse_lane_regs (
     if (rst) begin
       executing <= 1'b0;
     end else begin
-      executing <= state == FETCH;
+      executing <= (state == FETCH) & ~apb_rst;
     end
   end
 
@@ -392,6 +393,13 @@ module tse_lane_regs (
       chk_rate_wr_q <= 1'b0;
       read_answered <= 1'b0;
       write_answered <= 1'b0;
+    end else if (apb_rst) begin
+      gen_rd_req_q <= 1'b0;
+      chk_rd_req_q <= 1'b0;
+      gen_rate_wr_q <= 1'b0;
+      chk_rate_wr_q <= 1'b0;
+      read_answered <= 1'b0;
+      write_answered <= 1'b0;
     end else begin
       gen_rd_req_q <= (start_read & ~dec_chk) | (gen_rd_req_q & ~gen_rd_ack & ~last_wait);
       chk_rd_req_q <= (start_read & dec_chk) | (chk_rd_req_q & ~chk_rd_ack & ~last_wait);
@@ -426,8 +434,9 @@ module tse_lane_regs (
   end
 
   // Sequence a request
+  // An APB reset abandons the request in hand, because the bridge no longer waits for its answer.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | apb_rst) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -478,6 +487,10 @@ module tse_lane_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reply_ack <= 1'b0;
+      reply_err <= 1'b0;
+      reply_data <= 32'd0;
+    end else if (apb_rst) begin
       reply_ack <= 1'b0;
       reply_err <= 1'b0;
       reply_data <= 32'd0;
@@ -662,14 +675,15 @@ module tse_lane_regs (
   assign restart_req = restart_q;
   assign resync_req = resync_q;
   assign restart_ch = restart_ch_q;
-  assign gen_rate_wr_req = gen_rate_wr_q;
-  assign chk_rate_wr_req = chk_rate_wr_q;
+  // Withdraw a waiting rate write as the APB reset arrives, so that no unit takes it from then on
+  assign gen_rate_wr_req = gen_rate_wr_q & ~apb_rst;
+  assign chk_rate_wr_req = chk_rate_wr_q & ~apb_rst;
   assign gen_rd_req = gen_rd_req_q;
   assign chk_rd_req = chk_rd_req_q;
   assign gen_rd_sel = dec_sel[0];
   assign chk_rd_sel = dec_sel;
-  assign gen_rd_abort = read_expired & ~dec_chk;
-  assign chk_rd_abort = read_expired & dec_chk;
+  assign gen_rd_abort = (read_expired & ~dec_chk) | apb_rst;
+  assign chk_rd_abort = (read_expired & dec_chk) | apb_rst;
   assign chk_stage_armed = chk_stage_arm_q;
   assign chk_stage_ch = chk_stage_ch_q;
   assign chk_stage_rate = {chk_stage_hi, chk_stage_lo};
