@@ -180,9 +180,11 @@ module tse_apb_bridge #(
     wdata_q <= hold_wdata;
   end
 
-  // Response, held while the acknowledge is raised
+  // Response, held from the acknowledge until the next answer
+  // The gate is not forced on in reset as the others are. These registers have no reset, and the APB half can still
+  // take the answer in the cycles before it sees a core reset.
   wire response_clk;
-  tse_clock_gate u_gate_response (.clk(clk), .enable(answer | core_half_rst), .test_enable(scan_en), .gated_clk(response_clk));
+  tse_clock_gate u_gate_response (.clk(clk), .enable(answer), .test_enable(scan_en), .gated_clk(response_clk));
 
   always_ff @(posedge response_clk) begin
     ack_rdata <= lane_rdata;
