@@ -28,7 +28,7 @@
    output [127:0] in_sync,
    output [31:0]  cm_err_count,
    output [31:0]  sync_loss_count,
-@@ -744,6 +745,7 @@
+@@ -743,6 +744,7 @@
      .rd_abort(rd_abort),
      .rd_ack(ring_ack),
      .rd_data(ring_data),

@@ -296,13 +296,15 @@ module tse_chk (
   logic         c2_bypass_1;
   logic         c2_wrap_0;
   logic         c2_wrap_1;
+  logic         c2_zero_1;
   logic [16:0]  c2_q_pick;
   logic [127:0] c2_data;
   logic [9:0]   c2_position;
   logic [15:0]  c2_frame_no;
-  logic [1:0][10:0] c2_offset;
-  logic [1:0][9:0]  c2_r_prime;
+  logic [10:0]  c2_offset;
+  logic [10:0]  c2_neg_words;
   logic [4:0]   c2_q;
+  logic [9:0]   c2_r;
   logic [30:0]  c2_state;
   logic [9:0]   c2_acc;
   logic         c2_d;
@@ -333,20 +335,13 @@ module tse_chk (
     c1m_q_pick[16] = (c1m_rate[14:10] >= 5'd16);
   end
 
-  // Form r' and r' - W for both values of d by the generator's rule
-  // r' is kept to 10 bits as in the generator, so r = 1023 with d = 1 gives r' = 0 and not 1024.
-  logic [1:0][10:0] c1m_r_sum;
-  logic [1:0]       c1m_wrap;
-  logic [1:0][9:0]  c1m_r_prime;
-  logic [1:0][10:0] c1m_offset;
-  always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      c1m_r_sum[d] = {1'b0, c1m_rate[24:15]} + 11'(d);
-      c1m_wrap[d] = (c1m_r_sum[d] == {1'b0, c1m_rate[9:0]});
-      c1m_r_prime[d] = c1m_wrap[d] ? 10'd0 : c1m_r_sum[d][9:0];
-      c1m_offset[d] = {1'b0, c1m_r_prime[d]} - {1'b0, c1m_rate[9:0]};
-    end
-  end
+  // r - W gives both wraps (r + d == W) and the offset of the carry compare
+  // r' keeps 10 bits as in the generator, so r = 1023 with d = 1 gives r' = 0 as a wrap does, but without q + 1.
+  wire [10:0] c1m_offset = {1'b0, c1m_rate[24:15]} - {1'b0, c1m_rate[9:0]};
+  wire [10:0] c1m_neg_words = 11'd0 - {1'b0, c1m_rate[9:0]};
+  wire        c1m_wrap_0 = (c1m_offset == 11'd0);
+  wire        c1m_wrap_1 = (c1m_offset == 11'h7FF);
+  wire        c1m_zero_1 = c1m_wrap_1 | (c1m_rate[24:15] == 10'h3FF);
 
   wire c2_clk;
   tse_clock_gate u_gate_c2 (.clk(clk), .enable(c1m_valid | c2_valid | rst), .test_enable(scan_en), .gated_clk(c2_clk));
@@ -372,12 +367,14 @@ module tse_chk (
     c2_data <= c1m_data;
     c2_position <= c1m_position;
     c2_frame_no <= c1m_frame_no;
-    c2_wrap_0 <= c1m_wrap[0];
-    c2_wrap_1 <= c1m_wrap[1];
+    c2_wrap_0 <= c1m_wrap_0;
+    c2_wrap_1 <= c1m_wrap_1;
+    c2_zero_1 <= c1m_zero_1;
     c2_q_pick <= c1m_q_pick;
     c2_offset <= c1m_offset;
-    c2_r_prime <= c1m_r_prime;
+    c2_neg_words <= c1m_neg_words;
     c2_q <= c1m_rate[14:10];
+    c2_r <= c1m_rate[24:15];
     c2_state <= c1m_context[30:0];
     c2_acc <= c1m_first ? 10'd0 : c1m_context[40:31];
     c2_d <= c1m_first ? (~cm_equal & cm_above) : c1m_context[41];
@@ -401,11 +398,13 @@ module tse_chk (
   wire [16:0] loop_pick_high = loop_wrap ? pick_plus_2 : pick_plus_1;
   wire [5:0]  loop_q_prime = {1'b0, c2_q} + {5'd0, loop_wrap};
 
-  // Compare by the sign of acc + r' - W, with r' - W taken from C2, to keep one adder in the loop.
-  wire [9:0]  r_prime = loop_d ? c2_r_prime[1] : c2_r_prime[0];
-  wire [10:0] compare_offset = loop_d ? c2_offset[1] : c2_offset[0];
-  wire [11:0] acc_minus_words = {2'b00, loop_acc} + {compare_offset[10], compare_offset};
-  wire [9:0]  acc_plus_r = loop_acc + r_prime;
+  // Compare by the sign of acc + r' - W, with r - W taken from C2, to keep one adder in the loop.
+  wire        loop_zero = loop_d ? c2_zero_1 : c2_wrap_0;
+  wire [9:0]  r_prime = loop_zero ? 10'd0 : c2_r;
+  wire        r_carry_in = ~loop_zero & loop_d;
+  wire [10:0] compare_offset = loop_zero ? c2_neg_words : c2_offset;
+  wire [11:0] acc_minus_words = {2'b00, loop_acc} + {compare_offset[10], compare_offset} + {11'd0, r_carry_in};
+  wire [9:0]  acc_plus_r = loop_acc + r_prime + {9'd0, r_carry_in};
   wire        loop_carry = ~acc_minus_words[11];
   wire [9:0]  loop_acc_next = loop_carry ? acc_minus_words[9:0] : acc_plus_r;
 
