@@ -61,7 +61,9 @@ synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_COMMAND))
 
 FLOORPLAN_INPUTS = flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC) $(BUILD)/synth/$(DESIGN_TOP).v
-FLOORPLAN_COMMAND = FLOW_INPUT=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYOUT) flow/floorplan.tcl
+# CORE_ROWS holds the outline fixed at RTL freeze (510 rows of the three-lane block, 589 of the derivative).
+CORE_ROWS ?= 510
+FLOORPLAN_COMMAND = CORE_ROWS=$(CORE_ROWS) FLOW_INPUT=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYOUT) flow/floorplan.tcl
 POWER_INPUTS = flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(BUILD)/floorplan.odb
 POWER_COMMAND = FLOW_INPUT=$(BUILD)/floorplan.odb $(LAYOUT) flow/power.tcl
 floorplan: synth

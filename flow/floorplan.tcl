@@ -29,6 +29,10 @@ set row_height 0.27
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+# Keep the rows fixed at RTL freeze, because a later RTL change may round the derivation above to another outline
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+}
 # Take the width from the aspect, which the grid of rows and sites can hold exactly, and let utilization round.
 set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 

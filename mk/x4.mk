@@ -9,7 +9,7 @@ X4_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 X4_VARS = DESIGN_TOP=canopy_tse_x4 DESIGN_JSON=$(X4_JSON) BUILD=$(X4_BUILD) RTL_FILES="$(X4_RTL_FILES)" \
 	SIGNOFF_CONFIG=signoff/canopy_tse_x4.toml SCAN_BUILD=$(X4_BUILD)/scan XCHECK_BUILD=$(X4_BUILD)/xcheck \
 	XCHECK_DEFINES="$(X4_BENCH_DEFINES)" SCAN_DEFINES="$(X4_BENCH_DEFINES)" SIGNOFF_GROUPS_OUT=build/signoff/groups_x4 \
-	SPARE_GRID=$(X4_SPARE_GRID)
+	SPARE_GRID=$(X4_SPARE_GRID) CORE_ROWS=589
 # Spare groups, columns x rows over the core
 X4_SPARE_GRID := 8x8
 X4_BENCH_DEFINES = +define+TSE_LANES=4 +define+TSE_TOP=canopy_tse_x4
