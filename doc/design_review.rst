@@ -5,7 +5,10 @@ The plan was read against the requirements by readers who had no part in it,
 and each finding below comes with the case that shows it. A second reading
 of the plan added cases S1 to S6, and a reading of the four-lane derivative
 added D1 to D3, and a reading of the spare cells and the metal revision added
-M1 to M4. The specification in :doc:`plan` carries every
+M1 to M4. A check of the released RTL against the specification, run on the
+stall revision, the base at ``LANES`` = 2 and the metal revision, added V1 to
+V5, which were faults of the RTL and not of the plan. The specification in
+:doc:`plan` carries every
 fix. The last column names the bench run (``+test=`` or ``+case=``) or the
 flow run that covers the finding.
 
@@ -74,7 +77,9 @@ flow run that covers the finding.
        A request is raised only with the acknowledge low, an unexecuted
        request is dropped when it falls, and the acknowledge echoes a tag.
      - ``test=resets`` (each reset alone and together at the minimum length,
-       in each cycle of a transfer, with an access right after release)
+       in each cycle of a transfer, with an access right after release; the
+       ``rst_n`` sweep makes a write that the lane accepts, a read of a known
+       non-zero ``SEED`` and a refused write to ``GEN_FRAME_NO``)
    * - R7
      - With a hold in cycle h the memories still read channel 9 on the free
        clock, so channel 7 gets channel 9's context. A frame pulse in the
@@ -83,7 +88,8 @@ flow run that covers the finding.
      - The base keeps by name the gate enables, ``state_wr_en``,
        ``rate_rd_en``, ``state_rd_en`` and the G0 advance term
        ``g0_advance``. The memory model holds read data while the read is
-       not enabled, and every gate enable is forced on in reset.
+       not enabled, and every gate enable is forced on in reset but that of
+       the bridge's response registers, which have no reset (V5).
      - stall revision: ``case=stall_mid_frame``, ``stall_consecutive``,
        ``stall_frame_edges``, ``stall_spare``, ``stall_loop``,
        ``stall_swap``, ``stall_resize``, ``stall_restart``,
@@ -249,3 +255,53 @@ flow run that covers the finding.
        gives the APB domain, where ``ID`` sits, a spare flop.
      - the scan shift check through every chain, and the floorplan check's
        chain-domain item
+   * - V1
+     - ``CTRL.frame_words`` goes from 200 to 30 at word 80 of a frame. The
+       frame in flight lasts 1054 words, because G0 compared its word counter
+       with the live field and passed 29 before the change.
+     - high
+     - G0 loads the last word only at a frame start and decides word 0 from
+       the field itself.
+     - ``test=apb`` (200 to 30 words on lane 0, 200 to 400 on the last lane)
+   * - V2
+     - A second channel is staged in frame *f* + 1 of a resize, while
+       ``STATUS`` reads ``swap_pending`` 0. Its writes end OKAY, the first
+       resize's clear then drops its valid bit, and its swap applies as a
+       calendar swap alone, so the generator keeps the old Cm while the
+       checker takes the new rate.
+     - high
+     - Writes to ``SWAP`` and to the staging registers end with PSLVERR while
+       ``STATUS.gen_stage_busy`` is set as well as while a swap is pending.
+     - ``test=apb`` (the second resize refused in frame *f* + 1 and carried
+       out in frame *f* + 2), the model's tests
+   * - V3
+     - A loopback of W = 20, q = 3, r = 1023 and frac = 0xFFFF counts 114
+       errored bits and one sync loss in 30 frames. For d = 1 the generator
+       keeps r' to 10 bits (0) and the checker took 1024.
+     - medium
+     - The checker forms r' as the generator does, so r = 1023 with d = 1
+       gives r' = 0 on both sides.
+     - ``test=apb`` (the clean loopback of that channel), the model's tests
+   * - V4
+     - ``presetn`` is asserted while a read waits for a context that gets no
+       word. The next access waits about 930 ``clk`` cycles for the abandoned
+       read to expire, and in the stall revision an abandoned ``GEN_RATE``
+       write lands when the hold ends.
+     - medium
+     - The core half of the bridge clears its busy flag on the APB reset, and
+       each lane drops a waiting access and withdraws its requests to the
+       units. A rate write reaches the memory only at an edge that is not
+       held.
+     - ``test=resets`` (a ``CTRL`` read after ``presetn`` over a waiting read
+       takes at most 10 wait states); stall revision: the same run with the
+       abandoned high-half write during a hold
+   * - V5
+     - ``rst_n`` falls a few ns after the core raised its acknowledge. The
+       response registers, whose gate was forced on in reset, load the idle
+       lane's zeros before the APB half sees the reset, so a read ends OKAY
+       with 0 and a refused write ends OKAY.
+     - high
+     - The response gate is enabled by the answer alone, so the registers
+       keep the core's answer until the next one.
+     - ``test=resets`` (the ``rst_n`` sweep over a read of a known ``SEED``
+       and a write to ``GEN_FRAME_NO``)

@@ -163,8 +163,9 @@ An access ends with PSLVERR, returns 0 and changes nothing when:
 * it needs the core while ``rst_n`` is asserted or its synchronizer has not
   released the core, including an access that is waiting when ``rst_n``
   asserts;
-* it writes ``SWAP``, the shadow calendar or ``GEN_STAGE_*`` while a swap is
-  pending, or ``CHK_STAGE_*`` while the checker staging is armed;
+* it writes the shadow calendar while a swap is pending, ``SWAP`` or
+  ``GEN_STAGE_*`` while a swap is pending or ``STATUS.gen_stage_busy`` is
+  set, or ``CHK_STAGE_*`` while the checker staging is armed;
 * it writes the high half of ``GEN_RATE`` of the staged channel while a swap is
   pending or ``STATUS.gen_stage_busy`` is set, because the staged rate is
   written into that entry when it applies;
@@ -194,11 +195,14 @@ left holding a request. These are the outcomes that you see:
      - global registers still answer; core accesses end with PSLVERR until the
        core is released
    * - ``rst_n`` asserted while a core access waits
-     - the access ends with PSLVERR; whether a write took effect is not
+     - the access ends with PSLVERR, or with the core's answer if the core
+       answered before the reset; whether a write took effect is not
        defined, and the core reset clears it in any case
    * - ``presetn`` asserted while a core access waits
-     - the transfer is abandoned; the core half drops the request, and a write
-       that was not yet executed never is
+     - the transfer is abandoned; the core half of the bridge drops the
+       request at ``clk`` edge 3 and the lane at edge 4, counted as in the
+       Resets section of :doc:`plan`, so a write that has not taken effect
+       by edge 4 never does
    * - core access after ``rst_n`` rises
      - ends with PSLVERR until the ``pclk`` side has seen the core released,
        which takes at most 3 ``pclk`` cycles; ``CORE_STATUS[0]`` falls then,
@@ -481,7 +485,8 @@ in :doc:`plan` (section Stall revision).
        not defined; every later word comes one edge later and is otherwise
        unchanged
    * - ``STATUS.swap_pending``, ``STATUS.gen_stage_busy``
-     - change at frame starts, which a hold can delay
+     - change at frame starts, which a hold can delay; ``gen_stage_busy``
+       falls with the ``GEN_STAGE_CH`` valid bit
    * - ``STATUS.pulse_overrun``
      - also set by a pulse that comes while one is pending and the frame
        start is delayed by a hold

@@ -106,9 +106,10 @@ is accepted at the next frame start (frame *f*) and applied at the frame start
 after it (frame *f* + 1): the two banks exchange, so the shadow bank then holds
 the previous active calendar, and the word of slot 0 of frame *f* + 1 already
 uses the new active bank. ``STATUS.swap_pending`` is high from the request
-until the swap is applied. A write to the shadow bank, to the generator's
-staging registers or to ``SWAP`` while a swap is pending ends with PSLVERR and
-changes nothing.
+until the swap is applied. A write to the shadow bank while a swap is pending
+ends with PSLVERR and changes nothing, and so does a write to ``SWAP`` or to
+the generator's staging registers while a swap is pending or
+``STATUS.gen_stage_busy`` is set.
 
 The one frame between acceptance and application lets the multiplexer learn a
 resized channel's Cm one frame ahead (see `Live resize`_).
@@ -161,7 +162,8 @@ Within a frame, the word step uses
 
 * r' = r + d and q' = q, except that r' = 0 and q' = q + 1 when r + d
   equals ``W``. r' is kept to 10 bits, so r = 1023 with d = 1 gives r' = 0,
-  and q' stays 31 when q is 31;
+  and q' is not limited, so q = 31 with r + d = ``W`` gives q' = 32. The
+  checker uses the same rule;
 * an accumulator ``acc`` of 10 bits that is 0 before the channel's first word
   of the frame.
 
@@ -243,6 +245,12 @@ one channel (``GEN_STAGE_CH`` with its valid bit, ``GEN_STAGE_LO`` and
 
 So the first frame under the new rate carries exactly the Cm that was
 signalled for it.
+
+The lane stages one channel at a time. ``STATUS.gen_stage_busy`` falls, and
+the staging valid bit clears, at the edge after the first word of frame
+*f* + 2 is issued. A write to ``SWAP`` or to a staging register that the lane
+executes at or before that edge ends with PSLVERR, so stage the next channel,
+and request its swap, once ``STATUS`` reads ``gen_stage_busy`` low.
 
 The checker has its own staging registers (``CHK_STAGE_*``). Writing
 ``CHK_STAGE_CH`` with its arm bit arms them, and they take effect at the next
@@ -650,7 +658,10 @@ Clock gating
 Every pipeline register group is clocked through its own ``tse_clock_gate``,
 with the group's enable on the gate and ``scan_en`` on its test enable. Every
 gate enable is forced on while its domain's synchronous reset is asserted, so
-that a reset reaches every gated register.
+that a reset reaches every gated register. The one exception is the gate of
+the bridge's response registers (read data and error), which have no reset.
+They load only the core's answer and keep it through a core reset, so that a
+reset cannot change an answer before the APB half has taken it.
 
 Resets
 ------
@@ -709,7 +720,8 @@ which must see the reset in both domains at once.
    * - ``presetn``
      - 3 ``pclk`` cycles and 3 ``clk`` cycles
      - the APB slave, its local registers (``SCRATCH``), and the APB half of
-       the bridge; the core half of the bridge drops any request.
+       the bridge; the core half of the bridge drops any request at edge 3
+       and the lane registers drop a waiting access at edge 4.
 
 During ``presetn`` the slave drives ``apb_ready``, ``apb_slverr`` and
 ``apb_rdata`` low and accepts no transfer. During ``rst_n`` the checker

@@ -93,7 +93,7 @@ reason = "four-phase request and acknowledge with a transfer tag, each through t
 scheme = "qualified"
 from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
 to = ["u_regfile.rdata_q", "u_regfile.slverr_q"]
-reason = "the core half holds the answer stable from before it raises the acknowledge until the request falls; the APB half takes it only on the synchronized acknowledge"
+reason = "the core half loads the answer only at the edge at which it raises the acknowledge, and no reset clears it, so it stays stable until the request has fallen and a later request is answered; the APB half takes it only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
