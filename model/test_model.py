@@ -13,8 +13,8 @@ from tse_model import (  # noqa: E402
     CHK_RATE, CHK_STAGE_CH, CTRL, DEFERRED_READ_LIMIT, ERR_BITS, ERR_BITS_CLR, GEN_RATE, GEN_STAGE_LO, GEN_STATE,
     GLOBAL_ID, GLOBAL_SCRATCH, HELD_WORD, ID_VALUE, IDLE_WORD, MASK128, METAL_ID_VALUE, RESTART, RING, RING_CTRL,
     RING_PTR, SEED, SHADOW_CAL, STATUS, STATUS_PULSE_OVERRUN, SWAP, ZERO_SEED_STATE, Engine, GenContext, Lane,
-    Loopback, ModelError, gmp_step, payload_mask, prbs_expand, prbs_jump, rate_value, state_from_word, word_bytes,
-    word_data,
+    Loopback, ModelError, gmp_step, pack_rate, payload_mask, prbs_expand, prbs_jump, rate_value, state_from_word,
+    word_bytes, word_data,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -148,6 +148,15 @@ def test_gmp_step_at_the_widest_sum():
     assert word_bytes(17, 0) == (16, True)
 
 
+def test_r_prime_keeps_ten_bits():
+    # r = 1023 with d = 1 gives r' = 0 and q' = q, and no word carries
+    assert gmp_step(0, 20, 3, 1023, 1) == (3, 0, 0)
+    assert gmp_step(19, 20, 3, 1023, 1) == (3, 0, 19)
+    assert gmp_step(0, 20, 3, 1023, 0) == (3, 1, 1003)
+    assert gmp_step(5, 0, 3, 1023, 1) == (3, 1, 5)
+    assert gmp_step(0, 1023, 3, 1022, 1) == (4, 0, 0)
+
+
 def test_zero_words_carry_q_plus_two():
     # W = 0 with r = 0 wraps and carries at every word, and acc stays where it was
     assert gmp_step(0, 0, 5, 0, 0) == (6, 1, 0)
@@ -265,6 +274,74 @@ def test_frame_pulse_rules():
     assert lane.gen_frame_no == 3
     assert engine.write(STATUS, STATUS_PULSE_OVERRUN)
     assert not lane.status() & STATUS_PULSE_OVERRUN
+
+
+def test_loopback_clean_with_r_at_its_limit():
+    # Fields out of agreement are taken as they are, and both sides map them by one rule.
+    engine = Engine(lanes=1)
+    assert engine.write(CTRL, 80 << 16 | 3)
+    rates = {10: pack_rate(20, 3, 1023, 70, 0xFFFF)}
+    for ch in (11, 12, 13):
+        rates[ch] = rate_value(20, 60 + 7 * ch, 0x1111 * ch)
+    for ch, value in rates.items():
+        for base in (GEN_RATE, CHK_RATE):
+            assert engine.write(base + 8 * ch, value & 0xFFFFFFFF)
+            assert engine.write(base + 8 * ch + 4, value >> 32)
+    for slot in range(80):
+        assert engine.write(SHADOW_CAL + 4 * slot, 0x80 | (10 + slot % 4))
+    assert engine.write(SWAP, 1)
+    run(engine, 80 * 32 + 40, {2 + 80 * index for index in range(32)})
+    lane = engine.lanes[0]
+    short = [entry for entry in lane.gen_trace if entry["channel"] == 10 and entry["d"] == 1]
+    assert short and all(entry["bytes"] == 3 for entry in short)
+    counted = [entry for entry in lane.chk_trace if entry["channel"] == 10 and entry["counted"]]
+    assert len(counted) > 20 * 25
+    assert lane.err_bits[10] == 0
+    assert lane.sync_loss_count == 0
+    assert lane.in_sync[10] == 1
+
+
+def test_staging_locked_until_the_stage_is_done():
+    calendar = [1] * 20 + [2] * 20 + [None] * 40
+    engine = single_lane(80, calendar, {1: (20, 200, 0x1000), 2: (20, 220, 0x2000)})
+    lane = engine.lanes[0]
+    loopback = Loopback(engine, 2)
+    pulses = {2 + 80 * index for index in range(8)}
+    first = rate_value(30, 300, 0x3000)
+    second = rate_value(30, 330, 0x4000)
+    phases = []
+    for cycle in range(80 * 8 + 40):
+        loopback.run_edge(cycle, cycle in pulses)
+        status = lane.status()
+        if cycle == 200:
+            # the first resize, accepted at the next frame start
+            assert engine.write(0x018, first & 0xFFFFFFFF)
+            assert engine.write(0x01C, first >> 32)
+            assert engine.write(0x014, 0x80000000 | 1)
+            assert engine.write(SWAP, 1)
+        if cycle in (260, 330):
+            phases.append(status & 3)
+        if cycle == 330:
+            # frame f + 1: the shadow calendar is open, the staging and SWAP are not
+            for slot in range(40, 50):
+                assert engine.write(SHADOW_CAL + 4 * slot, 0x82)
+            assert not engine.write(0x018, second & 0xFFFFFFFF)
+            assert not engine.write(0x01C, second >> 32)
+            assert not engine.write(0x014, 0x80000000 | 2)
+            assert not engine.write(SWAP, 1)
+            assert engine.read(0x014) == (True, 0x80000000 | 1)
+        if cycle == 410:
+            # frame f + 2: the stage is done and the second resize goes ahead
+            phases.append(status & 3)
+            assert engine.read(0x014) == (True, 1)
+            assert engine.write(0x018, second & 0xFFFFFFFF)
+            assert engine.write(0x01C, second >> 32)
+            assert engine.write(0x014, 0x80000000 | 2)
+            assert engine.write(SWAP, 1)
+    assert phases == [3, 2, 0]
+    assert lane.gen_rate[1] == first
+    assert lane.gen_rate[2] == second
+    assert lane.status() & 3 == 2
 
 
 # checker sync rules, driven word by word

@@ -148,9 +148,10 @@ def restart_state(seed):
 # GMP word step
 
 def gmp_step(acc, words, q, r, d):
-    r_prime = r + d
+    # r' keeps 10 bits, so r = 1023 with d = 1 gives r' = 0 and q' = q
+    r_prime = (r + d) & MASK10
     q_prime = q
-    if r_prime == words:
+    if r + d == words:
         r_prime = 0
         q_prime = (q + 1) & 0x1F
     total = (acc + r_prime) & 0x7FF
@@ -730,12 +731,13 @@ class Lane:
         elif offset == SEED:
             self.seed = data & MASK31
         elif offset == SWAP:
-            if self.swap_pending:
+            if self.swap_pending or self.stage_phase:
                 return False
             if data & 1:
                 self.swap_pending = True
         elif offset in (GEN_STAGE_CH, GEN_STAGE_LO, GEN_STAGE_HI):
-            if self.swap_pending:
+            # A staged rate locks its registers until gen_stage_busy falls, so that the next one is not lost.
+            if self.swap_pending or self.stage_phase:
                 return False
             if offset == GEN_STAGE_CH:
                 self.gen_stage_ch = data & 0x8000007F
