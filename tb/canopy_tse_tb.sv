@@ -437,13 +437,19 @@ module canopy_tse_tb;
       m_seen[lane][c] = 1'b0;
   endtask
 
+  // Fields out of agreement map a byte count other than Cm, which is not checked.
+  function automatic bit rate_agrees(input logic [63:0] rate);
+    return int'(rate[14:10]) * int'(rate[9:0]) + int'(rate[24:15]) == int'(rate[40:25]);
+  endfunction
+
   // end of a frame: byte counts against the Cm that each channel announced
   task automatic model_frame_end(input int lane);
     int words_due;
     for (int c = 0; c < CHANNELS; c++) begin
       if (m_seen[lane][c]) begin
         words_due = m_rate[lane][c][9:0];
-        if (m_words[lane][c] == words_due && !m_clipped[lane][c] && m_cm_due[lane][c] >= 0) begin
+        if (m_words[lane][c] == words_due && !m_clipped[lane][c] && m_cm_due[lane][c] >= 0
+            && rate_agrees(m_rate[lane][c])) begin
           frames_checked[lane] = frames_checked[lane] + 1;
           if (m_bytes[lane][c] != m_cm_due[lane][c])
             fail($sformatf("lane %0d channel %0d: frame carried %0d bytes but Cm %0d was announced", lane, c, m_bytes[lane][c], m_cm_due[lane][c]));
@@ -500,7 +506,7 @@ module canopy_tse_tb;
     q = rate[14:10];
     r = rate[24:15] + m_d[lane][c];
     q_frame = q;
-    r_frame = r;
+    r_frame = r % 1024;
     if (r == words) begin
       r_frame = 0;
       q_frame = q + 1;
@@ -2160,6 +2166,195 @@ module canopy_tse_tb;
     end
   endtask
 
+  // core reset between two steps, so that the next starts from cold contexts and empty calendars
+  task automatic restart_core();
+    traffic_on = 1'b0;
+    pulse_extra.delete();
+    pulse_period = 0;
+    pulse_reset(1'b1, 1'b0, 32, 3);
+    wait_core_released();
+    wait_core_ready();
+    wait_clk(140);
+    for (int lane = 0; lane < LANES; lane++) begin
+      recv_frames[lane] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        cm_seen[lane][c] = '0;
+        cm_prev[lane][c] = '0;
+      end
+    end
+  endtask
+
+  // start pulses at the given traffic edges, or every period edges from edge 0
+  task automatic start_pulses(input int period, input int last);
+    @(clk_sample);
+    traffic_base = clk_edges + 8;
+    pulse_first = 0;
+    pulse_period = period;
+    pulse_last = last;
+    traffic_on = 1'b1;
+  endtask
+
+  // CTRL.frame_words written in mid-frame, shorter on lane 0 and longer on the last lane
+  task automatic run_frame_length();
+    int starts[LANES][4];
+    int count[LANES];
+    int lengths[2];
+    restart_core();
+    reg_write(lane_reg(0, REG_CTRL), {6'd0, 10'd200, 14'd0, 2'b01});
+    reg_write(lane_reg(LAST, REG_CTRL), {6'd0, 10'd200, 14'd0, 2'b01});
+    for (int lane = 0; lane < LANES; lane++)
+      count[lane] = 0;
+
+    // one pulse starts the frame, the next waits for its end and the third for the end of the second
+    pulse_extra[0] = 1'b1;
+    pulse_extra[10] = 1'b1;
+    pulse_extra[215] = 1'b1;
+    start_pulses(0, -1);
+    fork
+      repeat (1100) begin
+        @(clk_sample);
+        for (int lane = 0; lane < LANES; lane++)
+          if (gen_frame_start[lane] === 1'b1 && count[lane] < 4) begin
+            starts[lane][count[lane]] = clk_edges;
+            count[lane]++;
+          end
+      end
+      begin
+        wait (clk_edges >= traffic_base + 60);
+        reg_write(lane_reg(0, REG_CTRL), {6'd0, 10'd30, 14'd0, 2'b01});
+        reg_write(lane_reg(LAST, REG_CTRL), {6'd0, 10'd400, 14'd0, 2'b01});
+        if (clk_edges >= traffic_base + 190)
+          fail("the CTRL writes did not end within the first frame");
+      end
+    join
+    traffic_on = 1'b0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 0 && lane != LAST) begin
+        if (count[lane] != 0)
+          fail($sformatf("lane %0d started a frame while disabled", lane));
+        continue;
+      end
+      lengths[0] = 200;
+      lengths[1] = (lane == 0) ? 30 : 400;
+      if (count[lane] != 3)
+        fail($sformatf("lane %0d started %0d frames, expected 3", lane, count[lane]));
+      else if (starts[lane][1] - starts[lane][0] != lengths[0] || starts[lane][2] - starts[lane][1] != lengths[1])
+        fail($sformatf("lane %0d: frames of %0d and %0d words after frame_words changed in mid-frame, expected %0d and %0d",
+                       lane, starts[lane][1] - starts[lane][0], starts[lane][2] - starts[lane][1], lengths[0], lengths[1]));
+      reg_check(lane_reg(lane, REG_GEN_FRAME_NO), 32'd3, 32'hFFFF);
+    end
+  endtask
+
+  // one lane looped back on r = 1023, where a frame with d = 1 wraps r' to 0
+  task automatic run_rate_limit();
+    logic [63:0] rate;
+    restart_core();
+    for (int k = 0; k < 4; k++) begin
+      if (k == 0)
+        rate = rate_entry(20, 3, 1023, 70, 16'hFFFF);
+      else
+        rate = rate_entry(20, 4 + k, 2 * k, 20 * (4 + k) + 2 * k, 16'h1111 * k);
+      write_rate(0, REG_GEN_RATE, 10 + k, rate);
+      write_rate(0, REG_CHK_RATE, 10 + k, rate);
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * slot)), 32'h80 | (10 + slot % 4));
+    reg_write(lane_reg(0, REG_SWAP), 32'h1);
+    reg_write(lane_reg(0, REG_CTRL), {6'd0, 10'd80, 14'd0, 2'b11});
+    start_pulses(80, 31 * 80);
+    wait (clk_edges > traffic_base + 32 * 80 + LATENCY + loop_delay + 40);
+    traffic_on = 1'b0;
+
+    // The first frame of each channel after the cold start carries a Cm that the checker has not seen.
+    reg_check(lane_reg(0, REG_ERR_BITS + 14'(8 * 10)), 32'd0);
+    reg_check(lane_reg(0, REG_ERR_BITS + 14'(8 * 10 + 4)), 32'd0);
+    reg_check(lane_reg(0, REG_SYNC_LOSS_COUNT), 32'd0);
+    reg_check(lane_reg(0, REG_CM_ERR_COUNT), 32'd4);
+    reg_check(lane_reg(0, REG_IN_SYNC), 32'h0000_3C00, 32'h0000_3C00);
+  endtask
+
+  // a second live resize, staged in frame f + 1 of the first and refused, then staged once the first is done
+  task automatic run_second_resize();
+    int channel[2] = '{40, 41};
+    logic [63:0] old_rate[2];
+    logic [63:0] new_rate[2];
+    int length;
+    length = 800;
+    old_rate[0] = rate_entry(20, 6, 10, 130, 16'h4000);
+    old_rate[1] = rate_entry(20, 7, 10, 150, 16'h2000);
+    new_rate[0] = rate_entry(30, 6, 20, 200, 16'h8000);
+    new_rate[1] = rate_entry(30, 7, 20, 230, 16'hC000);
+    restart_core();
+    for (int k = 0; k < 2; k++) begin
+      write_rate(0, REG_GEN_RATE, channel[k], old_rate[k]);
+      write_rate(0, REG_CHK_RATE, channel[k], old_rate[k]);
+    end
+    for (int slot = 0; slot < 4; slot++)
+      reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * slot)), 32'h80 | channel[slot / 2]);
+    reg_write(lane_reg(0, REG_SWAP), 32'h1);
+    reg_write(lane_reg(0, REG_CTRL), {6'd0, 10'(length), 14'd0, 2'b11});
+    start_pulses(length, 9 * length);
+
+    // first resize: requested in frame 3, accepted at frame f = 4, the checker armed in it
+    wait (clk_edges > traffic_base + 2 * length + 20);
+    reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * 4)), 32'h80 | channel[0]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_LO), new_rate[0][31:0]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_HI), new_rate[0][63:32]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_CH), 32'h8000_0000 | channel[0]);
+    reg_write(lane_reg(0, REG_SWAP), 32'h1);
+    wait (clk_edges > traffic_base + 3 * length + 40);
+    reg_check(lane_reg(0, REG_STATUS), 32'h3, 32'h7);
+    reg_write(lane_reg(0, REG_CHK_STAGE_LO), new_rate[0][31:0]);
+    reg_write(lane_reg(0, REG_CHK_STAGE_HI), new_rate[0][63:32]);
+    reg_write(lane_reg(0, REG_CHK_STAGE_CH), 32'h8000_0000 | channel[0]);
+
+    // frame f + 1: the shadow calendar is open again, the staging registers and SWAP are not
+    wait (clk_edges > traffic_base + 4 * length + 40);
+    reg_check(lane_reg(0, REG_STATUS), 32'h2, 32'h7);
+    reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * 5)), 32'h80 | channel[1]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_LO), new_rate[1][31:0], 1'b1);
+    reg_write(lane_reg(0, REG_GEN_STAGE_HI), new_rate[1][63:32], 1'b1);
+    reg_write(lane_reg(0, REG_GEN_STAGE_CH), 32'h8000_0000 | channel[1], 1'b1);
+    reg_write(lane_reg(0, REG_SWAP), 32'h1, 1'b1);
+    reg_check(lane_reg(0, REG_GEN_STAGE_CH), 32'h8000_0000 | channel[0], 32'h8000_007F);
+    reg_check(lane_reg(0, REG_GEN_STAGE_LO), new_rate[0][31:0]);
+    reg_check(lane_reg(0, REG_STATUS), 32'h2, 32'h7);
+    if (clk_edges > traffic_base + 5 * length)
+      fail("the writes of frame f + 1 ran into frame f + 2");
+
+    // second resize, a few cycles after gen_stage_busy fell at the start of frame f + 2
+    wait (clk_edges > traffic_base + 5 * length + 20);
+    reg_check(lane_reg(0, REG_STATUS), 32'h0, 32'h7);
+    reg_check(lane_reg(0, REG_GEN_STAGE_CH), channel[0], 32'h8000_007F);
+    reg_write(lane_reg(0, REG_GEN_STAGE_LO), new_rate[1][31:0]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_HI), new_rate[1][63:32]);
+    reg_write(lane_reg(0, REG_GEN_STAGE_CH), 32'h8000_0000 | channel[1]);
+    reg_write(lane_reg(0, REG_SWAP), 32'h1);
+    wait (clk_edges > traffic_base + 6 * length + 40);
+    reg_check(lane_reg(0, REG_STATUS), 32'h3, 32'h7);
+    reg_write(lane_reg(0, REG_CHK_STAGE_LO), new_rate[1][31:0]);
+    reg_write(lane_reg(0, REG_CHK_STAGE_HI), new_rate[1][63:32]);
+    reg_write(lane_reg(0, REG_CHK_STAGE_CH), 32'h8000_0000 | channel[1]);
+
+    // both resized channels, with the byte counts and gen_cm on the scoreboard
+    wait (clk_edges > traffic_base + 10 * length + LATENCY + loop_delay + 40);
+    traffic_on = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      reg_check(lane_reg(0, REG_GEN_RATE + 14'(8 * channel[k])), new_rate[k][31:0]);
+      reg_check(lane_reg(0, REG_GEN_RATE + 14'(8 * channel[k] + 4)), new_rate[k][63:32]);
+      reg_check(lane_reg(0, REG_CHK_RATE + 14'(8 * channel[k])), new_rate[k][31:0]);
+      reg_check(lane_reg(0, REG_CHK_RATE + 14'(8 * channel[k] + 4)), new_rate[k][63:32]);
+      reg_check(lane_reg(0, REG_ERR_BITS + 14'(8 * channel[k])), 32'd0);
+    end
+    reg_check(lane_reg(0, REG_GEN_STAGE_CH), channel[1], 32'h8000_007F);
+    reg_check(lane_reg(0, REG_STATUS), 32'h0, 32'h0707);
+    reg_check(lane_reg(0, REG_CM_ERR_COUNT), 32'd2);
+    reg_check(lane_reg(0, REG_SYNC_LOSS_COUNT), 32'd0);
+    reg_check(lane_reg(0, REG_IN_SYNC + 14'(4 * (channel[0] / 32))), 32'h3 << (channel[0] % 32), 32'h3 << (channel[0] % 32));
+    reg_check(lane_reg(0, REG_GEN_FRAME_NO), 32'd10, 32'hFFFF);
+  endtask
+
   int commit_channel[LANES];
   logic [63:0] commit_rate[LANES];
 
@@ -2432,6 +2627,13 @@ module canopy_tse_tb;
       reg_check(lane_reg(lane, REG_GEN_RATE + 14'(8 * commit_channel[lane] + 4)), commit_rate[lane][63:32] ^ 32'h0000_0200);
       reg_check(lane_reg(lane, REG_GEN_FRAME_NO), m_frames[lane], 32'hFFFF);
     end
+
+    $display("apb: frame length written in mid-frame");
+    run_frame_length();
+    $display("apb: loopback with r at its limit");
+    run_rate_limit();
+    $display("apb: a second resize while the first is busy");
+    run_second_resize();
   endtask
 
   // replay a case file of the reference model
