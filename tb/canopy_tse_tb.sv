@@ -890,6 +890,7 @@ module canopy_tse_tb;
 
   int apb_transfers = 0;
   int apb_setup_edge = 0;
+  int apb_waits = 0;
 
   // APB outputs low during presetn, and apb_rdata zero outside the last cycle of a read that ends OKAY
   always @(pclk_sample) begin : apb_monitor
@@ -954,6 +955,7 @@ module canopy_tse_tb;
       end
     end
     apb_transfers = apb_transfers + 1;
+    apb_waits = waits;
     if (!completed) begin
       apb_sel = 1'b0;
       apb_enable = 1'b0;
@@ -1654,9 +1656,12 @@ module canopy_tse_tb;
     int abandoned_count;
     int start_edge;
     int positions;
+    int read_errors;
+    logic [31:0] seed;
     okay_count = 0;
     error_count = 0;
     abandoned_count = 0;
+    read_errors = 0;
 
     // length of the handshake: the transfer, and about 4 pclk cycles for the request and
     // acknowledge to fall
@@ -1734,8 +1739,70 @@ module canopy_tse_tb;
       reg_check(REG_ID, ID_VALUE);
       if (apb)
         reg_check(REG_SCRATCH, 32'd0);
+
+      // the same position over a read of a known value and over a write that the lane refuses
+      if (core && !apb) begin
+        seed = {1'b0, 31'h2FDD_5865 ^ 31'(position << 8)};
+        reg_write(lane_reg(lane, REG_SEED), seed);
+        for (int kind = 0; kind < 2; kind++) begin
+          fork
+            begin
+              if (kind == 0)
+                apb_transfer(1'b0, lane_reg(lane, REG_SEED), '0, rdata, slverr, completed);
+              else
+                apb_transfer(1'b1, lane_reg(lane, REG_GEN_FRAME_NO), seed, rdata, slverr, completed);
+            end
+            begin
+              wait (apb_sel === 1'b1);
+              repeat (position) @(posedge clk);
+              #(($urandom % 600) * 0.001);
+              pulse_reset(1'b1, 1'b0, 32, 3);
+            end
+          join
+          if (!completed)
+            fail($sformatf("rst_n at position %0d abandoned the %s", position, kind ? "write" : "read"));
+          else if (kind == 0 && !slverr && rdata !== seed)
+            fail($sformatf("read of SEED ended OKAY with %h, expected %h or PSLVERR (position %0d)", rdata, seed, position));
+          else if (kind == 1 && !slverr)
+            fail($sformatf("write to GEN_FRAME_NO ended OKAY (position %0d)", position));
+          else if (kind == 0 && slverr)
+            read_errors++;
+          wait_core_released();
+        end
+      end
     end
     $display("resets: sweep of %0d positions, %0d OKAY, %0d PSLVERR, %0d abandoned", positions, okay_count, error_count, abandoned_count);
+    if (core && !apb)
+      $display("resets: reads of SEED over the same positions, %0d with PSLVERR", read_errors);
+  endtask
+
+  // Every slot is taken and the frames run back to back, so a read of an unused context waits for its limit.
+  // presetn abandons it, and the next access to the lane must not wait behind it.
+  localparam int FIRST_ACCESS_WAITS = 10;
+
+  task automatic presetn_over_deferred_read();
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    int normal;
+    $display("resets: presetn while a read of an unused context waits");
+    reg_check(lane_reg(LAST, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
+    normal = apb_waits;
+    fork
+      apb_transfer(1'b0, lane_reg(LAST, REG_GEN_STATE + 14'(8 * spare_channel(LAST, 0))), '0, rdata, slverr, completed);
+      begin
+        wait (apb_sel === 1'b1);
+        @(posedge pclk);
+        repeat (100) @(posedge clk);
+        pulse_reset(1'b0, 1'b1, 3, 3);
+      end
+    join
+    if (completed)
+      fail("the read of an unused context ended before presetn");
+    reg_check(lane_reg(LAST, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
+    $display("resets: CTRL read with %0d wait states after presetn, %0d before", apb_waits, normal);
+    if (apb_waits > FIRST_ACCESS_WAITS)
+      fail($sformatf("the first access after presetn took %0d wait states, at most %0d expected", apb_waits, FIRST_ACCESS_WAITS));
   endtask
 
   // memory and register contents that rst_n keeps
@@ -1833,6 +1900,7 @@ module canopy_tse_tb;
     reg_check(REG_SCRATCH, 32'd0);
     reg_check(lane_reg(0, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
     reg_check(REG_CORE_STATUS, 32'd0);
+    presetn_over_deferred_read();
     for (int lane = 0; lane < LANES; lane++) begin
       reg_check(lane_reg(lane, REG_SEED), {1'b0, plan_seed[lane]});
       for (int slot = 0; slot < SLOTS; slot += 11)
