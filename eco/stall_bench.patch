@@ -15,8 +15,9 @@
      "timescale": "1ns/1ps",
      "plusargs": [
 -      "+test=workload",
+-      "+test=resets +verilator+rand+reset+2",
 +      "+test=workload +revision=stall",
-       "+test=resets +verilator+rand+reset+2",
++      "+test=resets +revision=stall +verilator+rand+reset+2",
        "+test=apb,err_carry +regfile_preload=u_counters:tb/err_carry.hex",
 -      "+case=cm_error,cm_error_sharp",
 -      "+case=dead_channel,dead_channel_sharp",
@@ -39,7 +40,7 @@
    "spec": "doc/plan.rst",
 --- a/tb/canopy_tse_tb.sv
 +++ b/tb/canopy_tse_tb.sv
-@@ -704,7 +704,7 @@
+@@ -710,7 +710,7 @@
        if (case_expect.exists(key))
          expected = case_expect[key];
        seen = {s_start[lane], s_valid[lane], s_channel[lane], s_cm[lane], s_data[lane]};
@@ -48,7 +49,7 @@
          errors = errors + 1;
          $display("ERROR: case %s, lane %0d, traffic edge %0d: gen outputs differ", case_name, lane, t);
          $display("  got      fs %b valid %b channel %h cm %h data %h", seen[152], seen[151], seen[150:144], seen[143:128], seen[127:0]);
-@@ -769,6 +769,8 @@
+@@ -775,6 +775,8 @@
        first_pulse_edge = edge_no;
      if (random_hold)
        mux_hold = $urandom;
@@ -57,7 +58,7 @@
  
      slot = edge_no % 256;
      read_slot = (edge_no - loop_delay + 256) % 256;
-@@ -1329,7 +1331,7 @@
+@@ -1337,7 +1339,7 @@
      int latency;
      $display("workload: programming %0d lanes", LANES);
      make_plan();
@@ -66,7 +67,16 @@
      start_traffic(1'b1);
      enable_checkers();
  
-@@ -2518,6 +2520,8 @@
+@@ -2000,6 +2002,8 @@
+     stop_traffic();
+     check_checkers();
+     traffic_on = 1'b0;
++    if (stall_revision())
++      presetn_over_held_write();
+ 
+     // the first access after each reset
+     $display("resets: first access after rst_n");
+@@ -2788,6 +2792,8 @@
          count = $sscanf(line, "%s %h %d %h", tag, lane, cycle, cm);
          case_cm[longint'(lane) * 64'h1_0000_0000 + cycle] = cm[15:0];
        end
@@ -75,7 +85,7 @@
        else if (tag == "G") begin
          count = $sscanf(line, "%s %h %d %h %h %h %h %h", tag, lane, cycle, fs, valid, channel, cm, wide);
          if (count != 8)
-@@ -2580,6 +2584,8 @@
+@@ -2850,6 +2856,8 @@
      end
    endtask
  
@@ -84,7 +94,7 @@
    // both resets between two cases, so that each starts as the model does
    task automatic next_case();
      traffic_on = 1'b0;
-@@ -2588,6 +2594,10 @@
+@@ -2858,6 +2866,10 @@
      case_mask.delete();
      case_cm.delete();
      case_pulse.delete();
@@ -95,7 +105,7 @@
      effects.delete();
      for (int lane = 0; lane < LANES; lane++) begin
        recv_frames[lane] = 0;
-@@ -2620,10 +2630,17 @@
+@@ -2890,10 +2902,17 @@
        if (i > 0)
          next_case();
        case_name = names[i];
@@ -115,7 +125,7 @@
    endtask
 --- /dev/null
 +++ b/tb/canopy_tse_stall.svh
-@@ -0,0 +1,144 @@
+@@ -0,0 +1,206 @@
 +// Canopy-TSE stall revision cases
 +
 +  // held samples and held output cycles of the running case, by lane and traffic edge
@@ -259,4 +269,66 @@
 +      $display("case %s: rst_n low at traffic edges %0d to %0d", case_name, case_resets[i].first,
 +               case_resets[i].first + case_resets[i].count - 1);
 +    end
++  endtask
++
++  // presetn while a GEN_RATE high-half write waits for its held lane
++  // The write is abandoned and must never be executed, and the lane answers the next access at once.
++  task automatic presetn_over_held_write();
++    logic [31:0] rdata;
++    bit slverr;
++    bit completed;
++    logic [63:0] old_value;
++    logic [63:0] new_value;
++    logic [63:0] entry;
++    int lane;
++    int c;
++    int released;
++    lane = LAST;
++    c = spare_channel(lane, 5);
++    old_value = {7'd0, 25'($urandom), $urandom};
++    new_value = ~old_value & 64'h01FF_FFFF_FFFF_FFFF;
++    $display("resets: presetn while a GEN_RATE write waits for a held lane");
++    write_rate(lane, REG_GEN_RATE, c, old_value);
++
++    // A held lane shows held cycles, which the bench's generator model does not know.
++    scoreboard_on = 1'b0;
++    @(clk_sample);
++    mux_hold[lane] = 1'b1;
++    wait_clk(4);
++    reg_write(lane_reg(lane, REG_GEN_RATE + 14'(8 * c)), new_value[31:0]);
++    fork
++      apb_transfer(1'b1, lane_reg(lane, REG_GEN_RATE + 14'(8 * c + 4)), new_value[63:32], rdata, slverr, completed);
++      begin
++        wait (apb_sel === 1'b1);
++        @(posedge pclk);
++        repeat (100) @(posedge clk);
++        pulse_reset(1'b0, 1'b1, 3, 3);
++        released = clk_edges;
++      end
++    join
++    if (completed)
++      fail("the GEN_RATE write to a held lane ended before presetn");
++
++    // the first access after presetn, while the lane is still held for 300 cycles
++    fork
++      begin
++        reg_check(lane_reg(lane, REG_CTRL), m_ctrl[lane]);
++        $display("resets: CTRL read with %0d wait states after presetn, the lane held", apb_waits);
++        if (apb_waits > FIRST_ACCESS_WAITS)
++          fail($sformatf("the first access after presetn took %0d wait states, at most %0d expected", apb_waits, FIRST_ACCESS_WAITS));
++      end
++      begin
++        wait (clk_edges >= released + 300);
++        @(clk_sample);
++        mux_hold[lane] = 1'b0;
++      end
++    join
++
++    // the abandoned write never lands
++    wait_clk(20);
++    reg_read64(lane_reg(lane, REG_GEN_RATE + 14'(8 * c)), entry);
++    if (entry !== old_value)
++      fail($sformatf("GEN_RATE[%0d] reads %h after the hold, the write that presetn abandoned was %h and the old value %h",
++                     c, entry, new_value, old_value));
++    scoreboard_on = 1'b1;
 +  endtask
