@@ -54,7 +54,7 @@
      end
    end
  
-@@ -2788,6 +2800,8 @@
+@@ -2790,6 +2802,8 @@
          count = $sscanf(line, "%s %h %d %h", tag, lane, cycle, cm);
          case_cm[longint'(lane) * 64'h1_0000_0000 + cycle] = cm[15:0];
        end
@@ -63,7 +63,7 @@
        else if (tag == "G") begin
          count = $sscanf(line, "%s %h %d %h %h %h %h %h", tag, lane, cycle, fs, valid, channel, cm, wide);
          if (count != 8)
-@@ -2801,6 +2815,9 @@
+@@ -2803,6 +2817,9 @@
            count = $sscanf(line, "%s %h", tag, addr);
            data = '0;
          end
@@ -73,7 +73,7 @@
          item.cycle = (tag == "RE") ? 1 : 0;
          item.addr = addr[15:0];
          item.data = data;
-@@ -2818,6 +2835,7 @@
+@@ -2820,6 +2837,7 @@
      end
      $display("case %s: %0d records, %0d cycles, delay %0d, %0d setup writes, %0d live writes, %0d expected words",
               case_name, records, case_cycles, loop_delay, setup.size(), live.size(), case_expect.size());
@@ -81,7 +81,7 @@
  
      foreach (setup[i])
        reg_write(setup[i].addr, setup[i].data);
-@@ -2829,6 +2847,8 @@
+@@ -2831,6 +2849,8 @@
  
      foreach (live[i]) begin
        wait (clk_edges >= traffic_base + live[i].cycle);
@@ -90,7 +90,7 @@
        apb_transfer(1'b1, live[i].addr, live[i].data, rdata, slverr, completed);
        if (completed && !slverr) begin
          effect.edge_no = traffic_base + live[i].cycle + 40;
-@@ -2850,6 +2870,160 @@
+@@ -2852,6 +2872,160 @@
      end
    endtask
  
@@ -251,7 +251,7 @@
    // both resets between two cases, so that each starts as the model does
    task automatic next_case();
      traffic_on = 1'b0;
-@@ -2858,6 +3032,9 @@
+@@ -2860,6 +3034,9 @@
      case_mask.delete();
      case_cm.delete();
      case_pulse.delete();
@@ -261,7 +261,7 @@
      effects.delete();
      for (int lane = 0; lane < LANES; lane++) begin
        recv_frames[lane] = 0;
-@@ -2890,10 +3067,16 @@
+@@ -2892,10 +3069,16 @@
        if (i > 0)
          next_case();
        case_name = names[i];

@@ -76,7 +76,7 @@
  
      // the first access after each reset
      $display("resets: first access after rst_n");
-@@ -2788,6 +2792,8 @@
+@@ -2790,6 +2794,8 @@
          count = $sscanf(line, "%s %h %d %h", tag, lane, cycle, cm);
          case_cm[longint'(lane) * 64'h1_0000_0000 + cycle] = cm[15:0];
        end
@@ -85,7 +85,7 @@
        else if (tag == "G") begin
          count = $sscanf(line, "%s %h %d %h %h %h %h %h", tag, lane, cycle, fs, valid, channel, cm, wide);
          if (count != 8)
-@@ -2850,6 +2856,8 @@
+@@ -2852,6 +2858,8 @@
      end
    endtask
  
@@ -94,7 +94,7 @@
    // both resets between two cases, so that each starts as the model does
    task automatic next_case();
      traffic_on = 1'b0;
-@@ -2858,6 +2866,10 @@
+@@ -2860,6 +2868,10 @@
      case_mask.delete();
      case_cm.delete();
      case_pulse.delete();
@@ -105,7 +105,7 @@
      effects.delete();
      for (int lane = 0; lane < LANES; lane++) begin
        recv_frames[lane] = 0;
-@@ -2890,10 +2902,17 @@
+@@ -2892,10 +2904,17 @@
        if (i > 0)
          next_case();
        case_name = names[i];

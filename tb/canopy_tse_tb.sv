@@ -2366,7 +2366,8 @@ module canopy_tse_tb;
 
     // first resize: requested in frame 3, accepted at frame f = 4, the checker armed in it
     wait (clk_edges > traffic_base + 2 * length + 20);
-    reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * 4)), 32'h80 | channel[0]);
+    for (int slot = 0; slot < 5; slot++)
+      reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * slot)), 32'h80 | channel[(slot / 2) % 2]);
     reg_write(lane_reg(0, REG_GEN_STAGE_LO), new_rate[0][31:0]);
     reg_write(lane_reg(0, REG_GEN_STAGE_HI), new_rate[0][63:32]);
     reg_write(lane_reg(0, REG_GEN_STAGE_CH), 32'h8000_0000 | channel[0]);
@@ -2377,9 +2378,10 @@ module canopy_tse_tb;
     reg_write(lane_reg(0, REG_CHK_STAGE_HI), new_rate[0][63:32]);
     reg_write(lane_reg(0, REG_CHK_STAGE_CH), 32'h8000_0000 | channel[0]);
 
-    // frame f + 1: the shadow calendar is open again, the staging registers and SWAP are not
+    // frame f + 1: the shadow calendar, now the old active one, is open again, the staging registers and SWAP are not
     wait (clk_edges > traffic_base + 4 * length + 40);
     reg_check(lane_reg(0, REG_STATUS), 32'h2, 32'h7);
+    reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * 4)), 32'h80 | channel[0]);
     reg_write(lane_reg(0, REG_SHADOW_CAL + 14'(4 * 5)), 32'h80 | channel[1]);
     reg_write(lane_reg(0, REG_GEN_STAGE_LO), new_rate[1][31:0], 1'b1);
     reg_write(lane_reg(0, REG_GEN_STAGE_HI), new_rate[1][63:32], 1'b1);
