@@ -58,7 +58,14 @@ module metal_delta #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     wire rst = ~rst_regs_qn[lane];
     wire trigger = ~trigger_qn[lane];
-    wire triggered = ~triggered_qn[lane];
+    // Give the register-side terms their own copy of triggered, so that the spare flop drives only the ring's stop
+    // cells and this buffer. On one far group its inverted output carried 12.6 fF and the stop term was 15 ps late.
+    wire triggered_qn_copy;
+    BUFx2_ASAP7_75t_R u_triggered_copy (
+      .A(triggered_qn[lane]),
+      .Y(triggered_qn_copy)
+    );
+    wire triggered = ~triggered_qn_copy;
 
     // Decode a RING_CTRL write as the lane registers do
     wire [5:0] index = ~{dec_index5_qn[lane], dec_index4_qn[lane], dec_index3_qn[lane], dec_index2_qn[lane],
@@ -77,28 +84,18 @@ module metal_delta #(
                                       (triggered & ~(write_ring_ctrl & ~cmd_wdata2_qn[lane])));
 
     // Read the two bits, which read 0 at this index before
-    // The old read data arrives late, so it passes one NAND2 from its own inverted net, which the search for
-    // existing nets finds in place of the inverters here. An AO21 there, as synthesis builds it, was 21 ps late.
-    wire read1_term_n = ~(ring_ctrl & trigger);
-    wire read2_term_n = ~(ring_ctrl & triggered);
-    wire read1_old_n;
-    wire read2_old_n;
-    INVx1_ASAP7_75t_R u_read1_old (
-      .A(control1_d[lane]),
-      .Y(read1_old_n)
-    );
-    INVx1_ASAP7_75t_R u_read2_old (
-      .A(control2_d[lane]),
-      .Y(read2_old_n)
-    );
-    NAND2x1_ASAP7_75t_R u_read1 (
-      .A(read1_old_n),
-      .B(read1_term_n),
+    // The old read data arrives late, so it passes one AO21 on its late input. The layout has no inverted copy of
+    // it, and an inverter and a NAND2 in its place were 58 ps late on two far spares.
+    AO21x1_ASAP7_75t_R u_read1 (
+      .A1(ring_ctrl),
+      .A2(trigger),
+      .B(control1_d[lane]),
       .Y(control1_d_new[lane])
     );
-    NAND2x1_ASAP7_75t_R u_read2 (
-      .A(read2_old_n),
-      .B(read2_term_n),
+    AO21x1_ASAP7_75t_R u_read2 (
+      .A1(ring_ctrl),
+      .A2(triggered),
+      .B(control2_d[lane]),
       .Y(control2_d_new[lane])
     );
 
