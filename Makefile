@@ -179,7 +179,7 @@ ci_base_flow: place check early route_check equiv eco eco_equiv
 ci_x4_groups:
 	@$(MAKE) --no-print-directory x4_lock SIGNOFF_GROUPS=$(CI_X4_GROUPS)
 ci_x4_flow:
-	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv x4_metal_equiv
+	@$(MAKE) --no-print-directory -j1 x4_place x4_check x4_early x4_route_check x4_equiv x4_metal_route_check x4_metal_equiv
 ci_metal_groups: x4_metal_src
 	signoff run signoff/canopy_tse_x4_metal.toml --only $(CI_X4_GROUPS) -j 4 --out build/signoff/groups_metal
 

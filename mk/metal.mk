@@ -33,13 +33,22 @@ METAL_VARS = DESIGN_TOP=canopy_tse_x4 DESIGN_JSON=$(METAL_SRC)/design_x4.json BU
 	XCHECK_DEFINES="$(X4_BENCH_DEFINES)" SCAN_DEFINES="$(X4_BENCH_DEFINES)" SPARE_GRID=$(X4_SPARE_GRID) \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SRC)/design_x4.json"))["files"]))')"
 
-.PHONY: x4_metal x4_metal_equiv x4_metal_equiv_synth x4_metal_signoff metal_synth metal_eco metal_equiv \
-	metal_equiv_synth metal_signoff
+.PHONY: x4_metal x4_metal_equiv x4_metal_equiv_synth x4_metal_signoff x4_metal_route_check metal_synth metal_eco \
+	metal_equiv metal_equiv_synth metal_signoff metal_route_check
 
 x4_metal: x4_metal_src
 	@$(MAKE) --no-print-directory metal_eco $(METAL_VARS)
-x4_metal_equiv x4_metal_equiv_synth: x4_metal
+x4_metal_equiv x4_metal_equiv_synth x4_metal_route_check: x4_metal
 	@$(MAKE) --no-print-directory $(patsubst x4_%,%,$@) $(METAL_VARS)
+
+# Router markers and the routed slack of the metal revision, against the open items
+metal_route_check:
+	@test ! -s $(BUILD)/reports/metal_drc.rpt || grep -qx 'metal_drc .*' signoff/pending 2>/dev/null || \
+	  { echo "metal: router DRC markers in $(BUILD)/reports/metal_drc.rpt"; exit 1; }
+	python3 scripts/check_slack.py --log $(BUILD)/route.log --key metal_setup_wns \
+	  --pattern 'metal: extracted, setup at ss wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps'
+	python3 scripts/check_slack.py --log $(BUILD)/route.log --key metal_hold_wns \
+	  --pattern 'metal: extracted, setup at ss .* hold at ff wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps'
 
 # Synthesize the patched RTL
 metal_synth:
