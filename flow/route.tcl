@@ -22,6 +22,13 @@ estimate_parasitics -global_routing
 puts [format "route: global routes, setup at ss wns %.1f ps tns %.1f ps, hold at ff wns %.1f ps tns %.1f ps" \
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
   [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+# Repair slew on the scan enable tree
+# Both modes hold scan_en by case analysis, which hides its tree from repair, yet the sign-off measures its slew. A
+# tree net of lane 0 that reached one far pair of flops came to 337 ps at SS against 320 ps, so the case is lifted
+# for this repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2
 # Hold keeps 5 ps in hand here and on extracted wires, for the block's place in a flat top, and only ends below it are
 # repaired. By default the repair also pads ends that meet the margin narrowly, which put some 2,000 delay cells on
