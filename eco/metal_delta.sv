@@ -84,18 +84,25 @@ module metal_delta #(
                                       (triggered & ~(write_ring_ctrl & ~cmd_wdata2_qn[lane])));
 
     // Read the two bits, which read 0 at this index before
-    // The old read data arrives late, so it passes one AO21 on its late input. The layout has no inverted copy of
-    // it, and an inverter and a NAND2 in its place were 58 ps late on two far spares.
+    // The old read data arrives late, so each term passes one cell on its late input. Bit 1 takes an AO21, because
+    // the layout has no inverted copy of it, and an inverter and a NAND2 there were 58 ps late on two far spares.
+    // Bit 2 takes a NAND2 from the inverted copy behind the read multiplexer's last inverter, which the patch finds
+    // in place of the inverter here, because its AO21 behind that inverter was 30 ps late.
     AO21x1_ASAP7_75t_R u_read1 (
       .A1(ring_ctrl),
       .A2(trigger),
       .B(control1_d[lane]),
       .Y(control1_d_new[lane])
     );
-    AO21x1_ASAP7_75t_R u_read2 (
-      .A1(ring_ctrl),
-      .A2(triggered),
-      .B(control2_d[lane]),
+    wire read2_term_n = ~(ring_ctrl & triggered);
+    wire read2_old_n;
+    INVx1_ASAP7_75t_R u_read2_old (
+      .A(control2_d[lane]),
+      .Y(read2_old_n)
+    );
+    NAND2x1_ASAP7_75t_R u_read2 (
+      .A(read2_old_n),
+      .B(read2_term_n),
       .Y(control2_d_new[lane])
     );
 

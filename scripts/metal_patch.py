@@ -573,6 +573,31 @@ def main():
                     break
                 rejected += 1
         print(f"metal patch: {rejected} proposed matches failed their proof and were dropped")
+
+        # Take an inverted copy from behind a layout inverter
+        # The proof above needs both cones on the same registers, so it never finds the input of the inverter that
+        # drives a late net, such as the last inverter of a read multiplexer. A delta inverter of such a net takes
+        # that input instead, by the two inverters' functions alone.
+        for net, cell in drivers.items():
+            if net in reused or net in delta_ports:
+                continue
+            master, pins = delta_cells[cell]
+            inputs = [pin for pin in pins if pin not in outputs[master]]
+            if len(inputs) != 1 or functions.get((master, "Y")) != "( ~" + inputs[0] + ")":
+                continue
+            source = pins[inputs[0]]
+            if source not in delta_ports or binding_of[source][0] not in ("qn", "d", "port"):
+                continue
+            inverter = layout_driver.get(existing_net(source))
+            if inverter is None:
+                continue
+            layout_master, layout_pins = layout_cells[inverter]
+            layout_inputs = [pin for pin in layout_pins if (layout_master, pin) not in functions]
+            if len(layout_inputs) != 1 or \
+                    functions.get((layout_master, "Y")) != "( ~" + layout_inputs[0] + ")":
+                continue
+            reused[net] = layout_pins[layout_inputs[0]]
+            print(f"metal patch: delta net {net} is the input of the layout inverter {inverter}")
         for cell, (master, pins) in delta_cells.items():
             for pin, net in list(pins.items()):
                 if pin not in outputs[master] and net in reused:
