@@ -1,19 +1,19 @@
 name,figure,value
 canopy_tse,bench_gen_latency,7
 canopy_tse,bench_lane_gbps,188.82
-canopy_tse,cell_area_um2,13582.5
+canopy_tse,cell_area_um2,13654.3
 canopy_tse,core_area_um2,30338.1
 canopy_tse,die_area_um2,31297.3
 canopy_tse,excepted_endpoints,364
 canopy_tse,exceptions,16
-canopy_tse,hold_slack_ns,0.007334
+canopy_tse,hold_slack_ns,0.006859
 canopy_tse,max_delays_ns,12.0337
 canopy_tse,period_ns,0.6779
-canopy_tse,power_mw,190.913
-canopy_tse,setup_slack_ns,0.01158
-canopy_tse,synth_cells,77984
-canopy_tse,timed_endpoints,80925
-canopy_tse,wire_length_um,657510
+canopy_tse,power_mw,190.377
+canopy_tse,setup_slack_ns,0.014668
+canopy_tse,synth_cells,78552
+canopy_tse,timed_endpoints,80946
+canopy_tse,wire_length_um,697513
 canopy_tse_eco,bench_gen_latency,7
 canopy_tse_eco,bench_lane_gbps,188.82
 canopy_tse_eco,cell_area_um2,13632.8
