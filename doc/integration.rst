@@ -253,7 +253,7 @@ remains a patch of the three-lane block only.
 Spare cells and the metal revision
 ----------------------------------
 
-From release 3.0 the derivative carries 64 groups of spare cells on an 8 x 8
+The derivative carries 64 groups of spare cells on an 8 x 8
 grid over its rows (:doc:`plan`, section Spare cells), each of 15 small gates,
 a scan flop and a tie cell, all named ``spare_<column>_<row>_*``. Keep them in
 your netlist and your checks: the gates have tied inputs and open outputs,
@@ -273,14 +273,13 @@ x4_metal`` builds it from the derivative's routed database under
 ``build/x4_metal``, and ``make x4_metal_signoff`` signs it off and writes its
 views, with the cell name ``canopy_tse_x4``, under ``build/x4_metal/views``.
 
-The metal revision takes 72 spares (``runs/x4_metal.rst``): 24 NAND2, 18
-inverters, 9 AO32, 8 OA21, 4 AND2, 1 AO21 and 8 flops, in 16 groups: 15 around
-the lane registers and, for the ``ID`` term, one west of the APB block. 952
-spares remain for a later change, with every buffer, NOR2, OR2, AO22 and XOR2,
-60 AND2, 63 AO21 and 56 flops (one of them on ``pclk``). The groups around the
-lane registers of lanes 0, 2 and 3 have given most of their NAND2s and
-inverters: a later change there is best built from the NOR2s, OR2s and AO22s
-that stay.
+The metal revision takes 65 spares (``runs/rtl_mend.rst``): 16 NAND2, 11
+inverters, 9 AO32, 8 OA21, 5 AO21, 4 AND2, 4 buffers and 8 flops, in 12
+groups in columns 2, 4 and 5 of the grid. 959 spares remain for a later
+change, with every NOR2, OR2, AO22 and XOR2, 124 buffers, 117 inverters,
+112 NAND2, 60 AND2, 59 AO21, 56 OA21, 55 AO32 and 56 flops (one of them on
+``pclk``). Its layout still misses setup at SS by 12.6 ps on one path
+through the spares, so it is not signed off (``signoff/pending``).
 
 Estimates
 ---------

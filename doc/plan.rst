@@ -941,9 +941,9 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative serves a whole port, so it is the layout that must take late
-changes in the metal layers alone. From release 3.0 it carries groups of
-spare cells on a regular grid, and only its flow places them. The three-lane
-layouts carry none, and they rebuild exactly as released.
+changes in the metal layers alone. It carries groups of spare cells on a
+regular grid, and only its flow places them. The three-lane layouts carry
+none.
 
 A group holds one scan flop, 15 small gates and a tie cell that holds every
 spare input low. A patch for a late change is synthesized with only the
@@ -1056,9 +1056,10 @@ and resizes no cell:
 #. Each delta net whose values over 8,192 random register states equal those
    of a layout net is taken from that net, once both cones are shown to rest
    on the same register outputs and ports (18 at most) and to agree on every
-   combination of their values. Inputs are read from the nearest proved copy
-   in the layout's buffer trees, so that no register output takes a long new
-   wire.
+   combination of their values. A delta inverter of a net that the layout
+   drives from an inverter takes that inverter's input. Inputs are read from
+   the nearest proved copy in the layout's buffer trees, so that no register
+   output takes a long new wire.
 #. The cells are counted by type against the free spares within 80 um of
    their places, and the stage stops with the short type if one runs out.
    Each new register takes the free spare flop nearest its place. The cells
@@ -1070,9 +1071,11 @@ and resizes no cell:
 
 Three terms are placed by hand in the delta, because the ring's drop count and
 the read data arrive late: the stop term takes one cell for each polarity of
-the freeze loads (a NAND2 and an AND2 from the two registers), and each read
-bit passes one NAND2 from the old read data's inverted net, which the layout
-already has.
+the freeze loads (a NAND2 and an AND2 from the two registers), read bit 1
+passes one AO21, and read bit 2 one NAND2 from the old read data's inverted
+net behind the read multiplexer's last inverter. The register-side terms of
+``triggered`` take a buffered copy of its register output, so that the spare
+flop drives little more than the ring's stop cells.
 
 The ``ID`` term reads no address decode and no reset. In the APB slave the
 read data is loaded with bit 0 set while ``busy`` is clear only by a read of
