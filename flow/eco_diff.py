@@ -258,13 +258,20 @@ def main():
     # Draw a second, longer set of words for the revision and the layout
     # A base net is reused only where both sets agree, because a net that is nearly constant, such as a reset
     # term of a rare decode, can agree with another on the first set.
-    first = (patched.values, layout.values)
+    first = (base.values, patched.values, layout.values)
     part = args.words * args.confirm // 8
     second_leaf = drawer({})
     second_functions = read_liberty(args.liberty, args.words * args.confirm)
+    base.simulate(second_functions, second_leaf)
     patched_second = patched.simulate(second_functions, second_leaf)
     layout_second = layout.simulate(second_functions, second_leaf)
-    patched.values, layout.values = first
+
+    # Take the endpoints of both sets
+    # A change that needs a rare decode, such as a rate write to the entry that the word reads in a held cycle,
+    # showed on the first set at 11 of a lane's 64 rate bits, so an endpoint counts as changed if either set shows it.
+    base_second_ends = base.endpoints()
+    patched_second_ends = patched.endpoints()
+    base.values, patched.values, layout.values = first
 
     def layout_net(driver):
         name, pin = driver
@@ -278,7 +285,8 @@ def main():
         raise SystemExit("eco diff: %s %s is gone from the revision, which this patch cannot remove"
                          % (register or "port", pin))
     changed = sorted(end for end, value in patched_ends.items()
-                     if end in base_ends and base_ends[end] != value)
+                     if end in base_ends and (base_ends[end] != value or
+                                              base_second_ends.get(end) != patched_second_ends.get(end)))
     moved_clocks = [end for end in changed if end[1] in CLOCK_PINS]
     changed = [end for end in changed if end[1] not in CLOCK_PINS]
     print("eco diff: %d endpoints changed, %d new registers" % (len(changed), len(new_registers)))

@@ -229,3 +229,23 @@ figure was not read.
      - 0 router markers
      - 13,582 (cells), 6,320 (macros)
      - ``release30.rst``
+   * - rtl_mend (base)
+     - ``51e1f44``
+     - base on the mended RTL, routed with the scan enable repair: whole sign-off, SIGNOFF PASS (28 passed), own checks and views pass
+     - +14.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,654 (cells), 6,320 (macros)
+     - ``rtl_mend.rst``
+   * - rtl_mend (metal)
+     - ``51e1f44``
+     - metal revision on the mended derivative, three attempts: routing through the spares, equivalence proved
+     - -12.6 (flow)
+     - -12.6 (flow)
+     - +10.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``rtl_mend.rst``

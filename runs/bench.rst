@@ -826,3 +826,12 @@ layout, timing and equivalence group were not run. The pinned cases rest on
 the bench's 23-edge landing, which was measured on the RTL. Gate simulation
 reseeds the phase of ``pclk``, which the pin makes irrelevant, but it has not
 been run on a netlist of the revision.
+
+Tests of the RTL mends
+~~~~~~~~~~~~~~~~~~~~~~
+
+The five faults V1 to V5 of the design review each gained a test in the
+``apb`` and ``resets`` runs, and the stall revision's ``resets`` run a test
+of ``presetn`` over a held rate write. Each failed on the released RTL and
+passes on the mended one; the failing lines, run times and the bench's
+budget are in ``rtl_mend.rst``.
