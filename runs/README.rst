@@ -249,3 +249,13 @@ figure was not read.
      - 0 router markers
      - not read
      - ``rtl_mend.rst``
+   * - rtl_mend (stall)
+     - ``51e1f44``
+     - stall ECO on the mended base; whole sign-off stopped after frozen, lvs and equiv failed; patch mended at ``709b4b5``, router did not converge
+     - +0.1 (flow, before the mended patch)
+     - 0
+     - +9.2 (FF, flow)
+     - 0
+     - 263 router markers
+     - not read
+     - ``rtl_mend.rst``
