@@ -121,3 +121,7 @@ revision at commit ``fa47538``. They are made in the same way, one at a
 time: ``make eco_signoff RELEASE=1``, ``make x4_signoff RELEASE=1`` (after
 ``make x4_final``) and ``make x4_metal_signoff RELEASE=1``, each with
 ``SIGNOFF_JOBS=8 THREADS=8``.
+
+These runs were not made at that commit. The RTL mends that followed
+(``rtl_mend.rst``) change every layout, so release 3.0 will be made at a
+later commit, with all four release runs there.
