@@ -114,6 +114,25 @@ set pclk_net [[$block findBTerm pclk] getNet]
 set gates 0
 set flops {}
 set farthest 0
+
+# Find the grid point nearest the APB block's centre
+# A narrow APB block can fall between the grid points, as it did at 10 um wide, and that group then takes the
+# pclk flop, so that the APB chain always holds a spare flop.
+set apb_centre_x [expr {($apb_x1 + $apb_x2) / 2.0}]
+set apb_centre_y [expr {($apb_y1 + $apb_y2) / 2.0}]
+set apb_nearest {}
+set apb_nearest_distance inf
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set distance [expr {hypot([$core xMin] + ($column + 0.5) * $pitch_x - $apb_centre_x, \
+      [$core yMin] + ($row + 0.5) * $pitch_y - $apb_centre_y)}]
+    if {$distance < $apb_nearest_distance} {
+      set apb_nearest_distance $distance
+      set apb_nearest [list $column $row]
+    }
+  }
+}
+
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set point_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
@@ -154,9 +173,11 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 
     # Create the flop
-    # Groups in the APB block take a pclk flop for the APB chain, and all others a clk flop.
+    # Groups in the APB block, and the one nearest its centre, take a pclk flop for the APB chain, and all others a
+    # clk flop.
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop] ${prefix}_flop]
-    set in_apb [expr {$point_x >= $apb_x1 && $point_x <= $apb_x2 && $point_y >= $apb_y1 && $point_y <= $apb_y2}]
+    set in_apb [expr {($point_x >= $apb_x1 && $point_x <= $apb_x2 && $point_y >= $apb_y1 && $point_y <= $apb_y2) ||
+      [list $column $row] eq $apb_nearest}]
     [$flop findITerm CLK] connect [expr {$in_apb ? $pclk_net : $clk_net}]
     [$flop findITerm D] connect $tie_net
     [$flop findITerm SE] connect $scan_enable
