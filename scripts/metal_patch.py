@@ -213,6 +213,7 @@ def main():
     parser.add_argument("--spares", required=True, help="flow script that lists the spare types")
     parser.add_argument("--lef", help="folder of the kit's LEF files")
     parser.add_argument("--reach", type=float, default=40.0, help="largest distance from a cell's target, um")
+    parser.add_argument("--clock", default="clk", help="clock port of the new registers")
     parser.add_argument("--out", help="patch script to write")
     parser.add_argument("--report", help="report to write")
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files, to find existing nets for delta nets")
@@ -231,6 +232,7 @@ def main():
     # Read the layout
     print(f"metal patch: reading {args.layout}")
     outputs, inputs = read_directions(args.lef)
+    input_pins = inputs
     components, nets, port_nets = read_def(args.layout)
     pin_net = {}
     for net, pins in nets.items():
@@ -258,6 +260,25 @@ def main():
     def place(inst):
         master, x, y = components[inst]
         return x, y
+
+    # Trace a register's clock through the buffers and inverters of its tree to a port
+    port_of_net = {net: port for port, net in port_nets.items()}
+
+    def clock_root(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in port_of_net:
+                return port_of_net[net]
+            driver = next((i for i, p in nets.get(net, []) if p in outputs[components[i][0]]), None)
+            if driver is None:
+                return None
+            connected = [pin for pin in input_pins[components[driver][0]] if (driver, pin) in pin_net]
+            if len(connected) != 1:
+                return None
+            net = pin_net[(driver, connected[0])]
+        return None
 
     # Collect the free spares
     spares = collections.defaultdict(list)
@@ -658,9 +679,11 @@ def main():
     for name, ports in sorted(new_registers.items()):
         centre = position.pop(f"register {name}")
         del cell_nets[f"register {name}"]
-        free = [flop for flop in spares[flop_type] if flop not in flop_of.values()]
+        # A new register takes only a spare flop on its own clock: the APB group's flop is on pclk.
+        free = [flop for flop in spares[flop_type] if flop not in flop_of.values()
+                and clock_root(flop) == args.clock]
         if not free:
-            fail(f"no free spare flop for {name}")
+            fail(f"no free spare flop on {args.clock} for {name}")
         flop = min(free, key=lambda f: math.dist(place(f), centre))
         distance = math.dist(place(flop), centre)
         if distance > args.reach:
