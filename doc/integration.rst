@@ -278,7 +278,7 @@ inverters, 9 AO32, 8 OA21, 5 AO21, 4 AND2, 4 buffers and 8 flops, in 12
 groups in columns 2, 4 and 5 of the grid. 959 spares remain for a later
 change, with every NOR2, OR2, AO22 and XOR2, 124 buffers, 117 inverters,
 112 NAND2, 60 AND2, 59 AO21, 56 OA21, 55 AO32 and 56 flops (one of them on
-``pclk``). Its layout still misses setup at SS by 12.6 ps on one path
+``pclk``). Its layout still misses setup at SS by 13.8 ps on one path
 through the spares, so it is not signed off (``signoff/pending``).
 
 Estimates

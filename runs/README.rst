@@ -240,11 +240,11 @@ figure was not read.
      - 13,654 (cells), 6,320 (macros)
      - ``rtl_mend.rst``
    * - rtl_mend (metal)
-     - ``51e1f44``
-     - metal revision on the mended derivative, three attempts: routing through the spares, equivalence proved
-     - -12.6 (flow)
-     - -12.6 (flow)
-     - +10.8 (FF, flow)
+     - ``696b099``
+     - metal revision on the mended derivative with the APB group's pclk spare flop, after three attempts: routing through the spares, equivalence proved
+     - -13.8 (flow)
+     - -13.8 (flow)
+     - +11.1 (FF, flow)
      - 0
      - 0 router markers
      - not read

@@ -95,6 +95,27 @@ selects it by d as it selects the wraps, and takes r' = 0 for it without
 q + 1, so the loop keeps its released structure. The routed base went to
 +11.6 ps at SS.
 
+The derivative's spare flop on pclk
+-----------------------------------
+
+The CI rehearsal of the first layouts failed the derivative's floorplan
+check on one item:
+
+.. code-block:: text
+
+   FAIL  spare flops on pclk: 0, at least one
+
+On the new placement the APB block is 10 um wide (146.0 to 156.0 um in x)
+and falls between two columns of the spare grid, so no group took the pclk
+flop that the APB chain needs (review finding M4). ``flow/spares.tcl`` now
+gives the pclk flop to the group nearest the APB block's centre when no
+grid point falls in the block, and the derivative was placed and routed
+again (the table below). The metal patch then put lane 3's ``triggered``
+register on that pclk flop, and the project's proof of the routed netlist
+ended undecided. ``scripts/metal_patch.py`` now traces each spare flop's
+clock through its tree to a port and gives a new register only a flop on
+``clk``; the proof then ended equivalent.
+
 The derivative's outline
 ------------------------
 
@@ -145,13 +166,13 @@ and FF (hold).
      - 254.448 x 159.030 um, 63.04%
    * - placement
      - +10.8 ps
-     - +13.4 ps
+     - +6.8 ps
    * - clock tree
      - +7.0 ps, hold +5.3 ps
-     - +5.6 ps, hold +5.1 ps
+     - +9.1 ps, hold +5.3 ps
    * - routing, extracted
      - +9.1 ps, hold +11.1 ps, 0 router markers
-     - +11.3 ps, hold +11.1 ps, 0 router markers
+     - +17.2 ps, hold +11.1 ps, 0 router markers
 
 The stall revision's ECO on the new base added 937 cells and moved 98
 (1,035 of the 1,500 allowed; 662 on the released base), because its patch now
@@ -200,14 +221,15 @@ used spares, and each routed netlist was proved equal to the patched RTL.
 
 Counting the new register's D pin four times in the spare assignment, as
 the pins in front of which a term goes are counted, gave the same patch
-and was not kept. The kept stage takes 57 spare gates and 8 spare flops:
+and was not kept. On the derivative placed again with the APB group's pclk flop, and with new
+registers kept off that flop, the stage takes 57 spare gates and 8 spare
+flops, and the same path is the worst:
 
 .. code-block:: text
 
-   metal patch: 57 spare gates and 8 spare flops taken, 57 new nets, farthest 29.3 um from its target
-   metal: 445480 cells, none added, removed, moved or resized
-   metal: extracted, setup at ss wns -12.6 ps tns -12.6 ps, hold at ff wns 10.8 ps tns 0.0 ps
-   metal: paths through the 65 used spares, setup at ss -12.60 ps, hold at ff 24.46 ps
+   metal patch: 57 spare gates and 8 spare flops taken, 57 new nets, farthest 27.8 um from its target
+   metal: extracted, setup at ss wns -13.8 ps tns -13.8 ps, hold at ff wns 11.1 ps tns 0.0 ps
+   metal: paths through the 65 used spares, setup at ss -13.81 ps, hold at ff 21.01 ps
 
 The miss is listed in ``signoff/pending`` as ``metal_setup_wns``, and CI now
 checks the metal revision's routed slack and router markers as it checks
