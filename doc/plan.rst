@@ -1003,9 +1003,11 @@ hangs on the ungated root of its region's clock before the tree is built,
 so it ends on a free-running leaf, as the registers that a change would add
 do (``RING_CTRL`` is on ungated ``clk``). Groups inside the APB block (the
 box of the middle 96% of the ``pclk`` registers) take a ``pclk`` flop on the
-APB chain, and all others a ``clk`` flop on the ``clk`` chain whose nearest
+APB chain, or the group nearest the box's centre if no grid point falls in
+it, and all others a ``clk`` flop on the ``clk`` chain whose nearest
 register is closest. No chain mixes domains, and a change that takes a
-spare flop into use touches no clock net and no chain.
+spare flop into use touches no clock net and no chain. A new register takes
+only a spare flop on its own clock.
 
 Metal revision
 --------------
