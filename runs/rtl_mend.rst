@@ -342,7 +342,11 @@ What was not run
   mended RTL, and their own checks and views;
 * the stall revision's ECO to its end with the mended patch, and its
   sign-off;
-* mutants of the stall revision, the derivative and the metal revision with
-  the new tests (the base's passed, 100% and 100%);
+* mutants of the metal revision with the new tests. At commit ``8719564``
+  the stall revision's coverage (99.05% of lines, 98.53% of branches) and
+  mutants (100%, 100%) passed, and the derivative's mutants passed their
+  bars at 96.7% and 90% with a new survivor, 29 (``dec_control`` held at 0
+  in lane 2's ``stage_write`` guard), beside 97 and 102; the second-resize
+  test runs on lane 0 alone, so the refusal needs a test on every lane;
 * gate simulation of the new tests on any netlist but the base's;
 * the cause of the base's higher clock skew (40.2 ps at SS).
