@@ -382,14 +382,43 @@ foreach bterm [$block getBTerms] {
   puts "eco: buffer [$buffer getName] on input [$bterm getName]"
 }
 
+# Note the cells of the clock tree
+# They drive a clock net, and the sign-off holds them where the base put them.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $base_cells [$inst getName]]} {
+      lappend clock_cells [$inst getName]
+      break
+    }
+  }
+}
+proc check_clock_cells {step} {
+  global block base_cells clock_cells
+  set changed {}
+  foreach name $clock_cells {
+    set inst [$block findInst $name]
+    lassign [dict get $base_cells $name] master x y
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+      lappend changed $name
+    }
+  }
+  puts "eco: [llength $clock_cells] clock tree cells, [llength $changed] changed after $step"
+  if {[llength $changed]} {
+    error "eco: clock tree cells changed after $step: [lrange $changed 0 9]"
+  }
+}
+
 # Lock the unchanged cells around legalization
+# A cell of the clock tree stays locked whatever happened to it, because the sign-off holds its place.
 proc legalize {} {
-  global block base_cells
+  global block base_cells clock_cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName] && $name ni $clock_cells} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -399,11 +428,15 @@ proc legalize {} {
   }
   check_placement
 }
+check_clock_cells "the edits"
 legalize
+check_clock_cells "legalization"
 
-# Route the touched nets again
-# Every net that gained, lost or moved a pin loses its wires, and the router lays them anew. M5 stays off the
-# register files' pin columns while the router works, as in the base's routing.
+# Route the signal nets again
+# Every signal net loses its wires and is routed anew, globally and in detail, and so is every clock net that
+# gained, lost or moved a pin. Between the base's wires the new ones do not fit at the macros' pin columns, and a
+# route of every signal net takes about a minute. M5 stays off the register files' pin columns while the router
+# works, as in the base's routing.
 proc reroute {} {
   global block base_cells touched report_dir
   foreach inst [$block getInsts] {
@@ -420,9 +453,9 @@ proc reroute {} {
     }
   }
   set rerouted 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -432,6 +465,7 @@ proc reroute {} {
   set touched {}
   puts "eco: wires of $rerouted nets destroyed"
   global_route -end_incremental
+  global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set m5 [[[ord::get_db] getTech] findLayer M5]
@@ -475,7 +509,9 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 2 -skip_cell_moves -skip_size_down -skip_last_gasp
   repair_timing -hold -hold_margin 5 -hold_missed_only
+  check_clock_cells "repair in round $round"
   legalize
+  check_clock_cells "legalization in round $round"
   reroute
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_slack "repaired in round $round, extracted"
