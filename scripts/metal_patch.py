@@ -738,9 +738,14 @@ def main():
         points.extend(place(assignment[other]) for other in net_cells[net] if other in assignment)
         return points
 
-    # Nets at the pins in front of which a term goes count four times.
+    # Nets at the pins in front of which a term goes count four times, and so do the D nets of the new registers,
+    # so that the last term of a path into a new register takes a spare beside its flop. A D net that a term only
+    # reads, with no new term in front of its register, counts once.
+    fronted = {name for kind, name, filter_ in binding_of.values() if kind == "to_d"}
     weight = {bit: 4 for bit, (kind, name, filter_) in binding_of.items()
-              if kind in ("d", "to_d", "to_loads", "to_loads_inverted")}
+              if kind in ("to_d", "to_loads", "to_loads_inverted") or (kind == "d" and name in fronted)}
+    for ports in new_registers.values():
+        weight[ports["new_d"]] = 4
 
     def cost(cell, spare):
         total = 0.0
