@@ -175,7 +175,7 @@ CI_X4_GROUPS := lock,design,bench,coverage
 CI_SEQUENCES := base_groups base_flow x4_groups x4_flow metal_groups
 .PHONY: $(addprefix ci_,$(CI_SEQUENCES))
 ci_base_groups: model lock
-ci_base_flow: place check early route_check equiv eco_patch eco_equiv_synth
+ci_base_flow: place check early route_check equiv eco_route_check eco_equiv
 ci_x4_groups:
 	@$(MAKE) --no-print-directory x4_lock SIGNOFF_GROUPS=$(CI_X4_GROUPS)
 ci_x4_flow:
