@@ -32,19 +32,19 @@ canopy_tse_eco,timed_endpoints,80949
 canopy_tse_eco,wire_length_um,667812
 canopy_tse_x4,bench_gen_latency,7
 canopy_tse_x4,bench_lane_gbps,188.82
-canopy_tse_x4,cell_area_um2,18296.9
+canopy_tse_x4,cell_area_um2,18268.3
 canopy_tse_x4,core_area_um2,40464.9
 canopy_tse_x4,die_area_um2,41571.5
 canopy_tse_x4,excepted_endpoints,368
 canopy_tse_x4,exceptions,16
-canopy_tse_x4,hold_slack_ns,0.005861
+canopy_tse_x4,hold_slack_ns,0.005399
 canopy_tse_x4,max_delays_ns,12.0337
 canopy_tse_x4,period_ns,0.6779
-canopy_tse_x4,power_mw,254.633
-canopy_tse_x4,setup_slack_ns,0.019435
-canopy_tse_x4,synth_cells,103973
-canopy_tse_x4,timed_endpoints,107652
-canopy_tse_x4,wire_length_um,938387
+canopy_tse_x4,power_mw,253.306
+canopy_tse_x4,setup_slack_ns,0.022525
+canopy_tse_x4,synth_cells,104023
+canopy_tse_x4,timed_endpoints,107680
+canopy_tse_x4,wire_length_um,912814
 canopy_tse_x4_metal,bench_gen_latency,7
 canopy_tse_x4_metal,bench_lane_gbps,188.82
 canopy_tse_x4_metal,cell_area_um2,18296.9
