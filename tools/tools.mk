@@ -11,7 +11,9 @@ EQCHECK := eqcheck
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
 # Layout stages, one script a session
+# The layout scripts call the router's own steps through the procs of hooks.tcl.
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+export FLOW_HOOKS := tools/hooks.tcl
 
 # Simulation of the testbench, four-state
 SIMULATE = $(POPPY) sim --top $(BENCH_TOP) --seed $(SEED) -nospecify -v $(CELL_MODELS) \
