@@ -60,11 +60,11 @@ synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_COMMAND))
 
-FLOORPLAN_INPUTS = flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC) $(BUILD)/synth/$(DESIGN_TOP).v
+FLOORPLAN_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/floorplan.tcl $(FUNC_SDC) $(BUILD)/synth/$(DESIGN_TOP).v
 # CORE_ROWS holds the outline fixed at RTL freeze (510 rows of the three-lane block, 589 of the derivative).
 CORE_ROWS ?= 510
 FLOORPLAN_COMMAND = CORE_ROWS=$(CORE_ROWS) FLOW_INPUT=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYOUT) flow/floorplan.tcl
-POWER_INPUTS = flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(BUILD)/floorplan.odb
+POWER_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/power.tcl $(FUNC_SDC) $(BUILD)/floorplan.odb
 POWER_COMMAND = FLOW_INPUT=$(BUILD)/floorplan.odb $(LAYOUT) flow/power.tcl
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/floorplan.odb $(BUILD)/floorplan.def,$(FLOORPLAN_COMMAND))
@@ -72,18 +72,18 @@ floorplan: synth
 
 # SPARE_GRID (columns x rows, for example 8x8) adds groups of spare cells after global placement.
 SPARE_GRID ?=
-PLACE_INPUTS = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC) \
+PLACE_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC) \
 	$(BUILD)/power.odb
 PLACE_COMMAND = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID) )FLOW_INPUT=$(BUILD)/power.odb $(LAYOUT) flow/place.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb $(BUILD)/place.def,$(PLACE_COMMAND))
 
-CTS_INPUTS = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(BUILD)/place.odb
+CTS_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/cts.tcl $(FUNC_SDC) $(BUILD)/place.odb
 CTS_COMMAND = FLOW_INPUT=$(BUILD)/place.odb $(LAYOUT) flow/cts.tcl
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(BUILD)/cts.odb $(BUILD)/cts.def,$(CTS_COMMAND))
 
-ROUTE_INPUTS = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(BUILD)/cts.odb
+ROUTE_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/route.tcl $(FUNC_SDC) $(BUILD)/cts.odb
 ROUTE_COMMAND = FLOW_INPUT=$(BUILD)/cts.odb $(LAYOUT) flow/route.tcl
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route.odb $(BUILD)/route.def,$(ROUTE_COMMAND))
@@ -92,7 +92,7 @@ route: cts
 # The register files and rings have no layout and stay black boxes in the GDS.
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD)/final
-FINAL_INPUTS = flow/setup.tcl flow/final.tcl $(FUNC_SDC) $(BUILD)/route.odb
+FINAL_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/final.tcl $(FUNC_SDC) $(BUILD)/route.odb
 FINAL_COMMAND = FLOW_INPUT=$(BUILD)/route.odb $(LAYOUT) flow/final.tcl
 GDS_INPUTS = scripts/write_gds.py $(FINAL_DIR)/$(DESIGN_TOP).def
 GDS_COMMAND = $(PYTHON_EXE) scripts/write_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --top $(DESIGN_TOP) \

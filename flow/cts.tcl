@@ -80,7 +80,7 @@ while {[llength $frontier] == 1} {
     lappend upper [$net getName]
   }
 }
-set_net_routing -layers M6-M7 $upper
+flow_keep_layers M6-M7 $upper
 puts "cts: trunk nets on M6-M7: $upper"
 
 # Time against the tree

@@ -7,8 +7,8 @@ file mkdir $final_dir $report_dir
 
 # Check the layout
 check_placement
-puts "final: wiring faults [check_wiring]"
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+puts "final: wiring faults [flow_wiring_faults]"
+flow_route_markers $report_dir/final_drc.rpt
 set report [open $report_dir/final_drc.rpt]
 puts "final: router violations [regexp -all {violation type:} [read $report]]"
 close $report

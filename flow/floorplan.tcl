@@ -40,7 +40,7 @@ set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 # The side margins are 1.6 times the top and bottom ones, so that the die keeps the core's aspect.
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space {1.08 1.08 1.728 1.728}
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+flow_align_tracks
 
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]

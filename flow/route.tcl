@@ -79,8 +79,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # The last few ps that the global routes did not foresee are repaired here, with the pin columns still blocked.
 # Hold aims 6 ps past the 5 ps margin, because the sign-off's timing read the macro data inputs up to 4.3 ps worse
 # than this session does.
-repair_routed_timing -setup_margin 2 -hold_margin 11 -hold_args -hold_missed_only \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+flow_repair_extracted 2 11 "-ext_model_file $platform/rcx_patterns.rules"
 foreach blockage $pin_blockages {
   odb::dbObstruction_destroy $blockage
 }

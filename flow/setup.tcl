@@ -35,6 +35,10 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
 }
 read_sdc $::env(FLOW_SDC)
 
+# Read the router's hooks
+# Steps that OpenROAD's commands do not cover are procs of the tool folder, which names the file.
+source $::env(FLOW_HOOKS)
+
 # Set parasitics
 # The kit gives M8 and M9 no resistance, which stops the grid analysis, so they take the extraction rules' values.
 source $platform/setRC.tcl

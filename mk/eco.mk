@@ -47,7 +47,7 @@ ECO_DIFF_INPUTS = flow/eco_diff.py $(ECO_BASE)/synth/$(DESIGN_TOP).v $(ECO_LAYOU
 ECO_DIFF_COMMAND = python3 flow/eco_diff.py --base $(ECO_BASE)/synth/$(DESIGN_TOP).v \
 	--patched $(BUILD)/synth/$(DESIGN_TOP).v --lef $(PLATFORM_DIR)/lef --layout $(ECO_LAYOUT_NETLIST) --liberty $(ECO_LIBS) \
 	--out $(BUILD)/patch.tcl
-ECO_INPUTS = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(ECO_BASE)/route.odb $(BUILD)/patch.tcl
+ECO_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/eco.tcl $(FUNC_SDC) $(ECO_BASE)/route.odb $(BUILD)/patch.tcl
 ECO_COMMAND = FLOW_INPUT=$(ECO_BASE)/route.odb ECO_PATCH=$(BUILD)/patch.tcl $(LAYOUT) flow/eco.tcl
 # eco_patch stops once the patch is written, before the layout is touched.
 eco_patch: eco_synth

@@ -71,7 +71,7 @@ PATCH_INPUTS = scripts/metal_patch.py $(BUILD)/delta/metal_delta.v $(METAL_BINDI
 PATCH_COMMAND = python3 scripts/metal_patch.py --def $(METAL_BASE)/route.def --delta $(BUILD)/delta/metal_delta.v \
 	--bindings $(METAL_BINDINGS) --spares flow/spares.tcl --lef $(PLATFORM_DIR)/lef --liberty $(LAYOUT_LIBS) \
 	--reach $(METAL_REACH) --out $(BUILD)/patch.tcl --report $(BUILD)/patch.rpt
-METAL_INPUTS = flow/setup.tcl flow/metal.tcl $(FUNC_SDC) $(METAL_BASE)/route.odb $(BUILD)/patch.tcl
+METAL_INPUTS = flow/setup.tcl $(FLOW_HOOKS) flow/metal.tcl $(FUNC_SDC) $(METAL_BASE)/route.odb $(BUILD)/patch.tcl
 METAL_COMMAND = FLOW_INPUT=$(METAL_BASE)/route.odb METAL_PATCH=$(BUILD)/patch.tcl $(LAYOUT) flow/metal.tcl
 metal_eco: metal_synth
 	@test -f $(METAL_BASE)/route.odb || { echo "metal: no derivative database $(METAL_BASE)/route.odb, run make x4_route"; exit 1; }
