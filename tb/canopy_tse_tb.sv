@@ -2425,6 +2425,17 @@ module canopy_tse_tb;
     reg_check(lane_reg(0, REG_GEN_FRAME_NO), 32'd10, 32'hFFFF);
   endtask
 
+  // staging writes and SWAP refused, and the staged channel and rate kept
+  task automatic check_staging_refused(input int lane, input int channel, input logic [63:0] rate);
+    reg_write(lane_reg(lane, REG_GEN_STAGE_LO), ~rate[31:0], 1'b1);
+    reg_write(lane_reg(lane, REG_GEN_STAGE_HI), rate[63:32] ^ 32'h01FF_FFFF, 1'b1);
+    reg_write(lane_reg(lane, REG_GEN_STAGE_CH), 32'h8000_0000 | 32'(channel ^ 1), 1'b1);
+    reg_write(lane_reg(lane, REG_SWAP), 32'h1, 1'b1);
+    reg_check(lane_reg(lane, REG_GEN_STAGE_LO), rate[31:0]);
+    reg_check(lane_reg(lane, REG_GEN_STAGE_HI), rate[63:32]);
+    reg_check(lane_reg(lane, REG_GEN_STAGE_CH), 32'h8000_0000 | 32'(channel), 32'h8000_007F);
+  endtask
+
   int commit_channel[LANES];
   logic [63:0] commit_rate[LANES];
 
@@ -2665,6 +2676,11 @@ module canopy_tse_tb;
       reg_write(lane_reg(lane, REG_CTRL), {6'd0, 10'(frame_words), 14'd0, 2'b11});
       reg_write(lane_reg(lane, REG_SWAP), 32'h1);
     end
+
+    $display("apb: staging writes refused while the swaps are pending");
+    for (int lane = 0; lane < LANES; lane++)
+      check_staging_refused(lane, commit_channel[lane], commit_rate[lane]);
+
     @(clk_sample);
     traffic_base = clk_edges + 8;
     pulse_extra.delete();
