@@ -432,17 +432,29 @@ check_clock_cells "the edits"
 legalize
 check_clock_cells "legalization"
 
-# Route the signal nets again
-# Every signal net loses its wires and is routed anew, globally and in detail, and so is every clock net that
-# gained, lost or moved a pin. Between the base's wires the new ones do not fit at the macros' pin columns, and a
-# route of every signal net takes about a minute. M5 stays off the register files' pin columns while the router
+# Note the place and master of every cell
+proc note_cells {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# Route the nets again
+# Every net of a cell that is new, moved or resized since the reference is touched. With scope all, every signal
+# net loses its wires and is routed anew, globally and in detail, and so is every touched clock net: between the
+# base's wires the new ones do not fit at the macros' pin columns, and a route of every signal net takes about a
+# minute. With scope touched, only the touched nets are routed again, for the few cells of a last repair, so that
+# the other nets keep the routes that were timed. M5 stays off the register files' pin columns while the router
 # works, as in the base's routing.
-proc reroute {} {
-  global block base_cells touched report_dir
+proc reroute {scope reference} {
+  global block touched report_dir
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $base_cells $name]} {
-      lassign [dict get $base_cells $name] master x y
+    if {[dict exists $reference $name]} {
+      lassign [dict get $reference $name] master x y
       if {[list $x $y] eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
     }
     foreach iterm [$inst getITerms] {
@@ -455,7 +467,7 @@ proc reroute {} {
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+    if {($scope ne "all" || [$net getSigType] eq "CLOCK") && ![dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -465,7 +477,9 @@ proc reroute {} {
   set touched {}
   puts "eco: wires of $rerouted nets destroyed"
   global_route -end_incremental
-  global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+  if {$scope eq "all"} {
+    global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+  }
 
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set m5 [[[ord::get_db] getTech] findLayer M5]
@@ -494,7 +508,7 @@ proc reroute {} {
     odb::dbObstruction_destroy $blockage
   }
 }
-reroute
+reroute all $base_cells
 
 # Time the patch on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -512,10 +526,31 @@ for {set round 1} {$round <= 3} {incr round} {
   check_clock_cells "repair in round $round"
   legalize
   check_clock_cells "legalization in round $round"
-  reroute
+  reroute all $base_cells
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_slack "repaired in round $round, extracted"
   if {[worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} break
+}
+
+# Repair slew on extracted wires
+# The new routes of untouched nets can be longer than the base's: one checker net went from 167 ps to 336 ps of
+# slew at SS, against a limit of 320 ps. Its few repairs are routed alone, and the scan enable's case is lifted for
+# the repair, as in the base.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses pins over their slew limit"
+  if {$slew_misses == 0 || $pass == 4} break
+  set before [note_cells]
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  check_clock_cells "slew repair in pass $pass"
+  legalize
+  check_clock_cells "legalization in slew pass $pass"
+  reroute touched $before
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  report_slack "slew repaired in pass $pass, extracted"
 }
 
 # Count the change
