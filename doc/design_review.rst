@@ -273,7 +273,8 @@ flow run that covers the finding.
      - Writes to ``SWAP`` and to the staging registers end with PSLVERR while
        ``STATUS.gen_stage_busy`` is set as well as while a swap is pending.
      - ``test=apb`` (the second resize refused in frame *f* + 1 and carried
-       out in frame *f* + 2), the model's tests
+       out in frame *f* + 2 on lane 0, and the staging writes refused on
+       every lane while its swap is pending), the model's tests
    * - V3
      - A loopback of W = 20, q = 3, r = 1023 and frac = 0xFFFF counts 114
        errored bits and one sync loss in 30 frames. For d = 1 the generator

@@ -273,13 +273,12 @@ x4_metal`` builds it from the derivative's routed database under
 ``build/x4_metal``, and ``make x4_metal_signoff`` signs it off and writes its
 views, with the cell name ``canopy_tse_x4``, under ``build/x4_metal/views``.
 
-The metal revision takes 65 spares (``runs/rtl_mend.rst``): 16 NAND2, 11
-inverters, 9 AO32, 8 OA21, 5 AO21, 4 AND2, 4 buffers and 8 flops, in 12
+The metal revision takes 65 spares (``runs/mended_layouts.rst``): 16 NAND2,
+11 inverters, 9 AO32, 8 OA21, 5 AO21, 4 AND2, 4 buffers and 8 flops, in 10
 groups in columns 2, 4 and 5 of the grid. 959 spares remain for a later
 change, with every NOR2, OR2, AO22 and XOR2, 124 buffers, 117 inverters,
 112 NAND2, 60 AND2, 59 AO21, 56 OA21, 55 AO32 and 56 flops (one of them on
-``pclk``). Its layout still misses setup at SS by 13.8 ps on one path
-through the spares, so it is not signed off (``signoff/pending``).
+``pclk``).
 
 Estimates
 ---------

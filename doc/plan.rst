@@ -1066,7 +1066,10 @@ and resizes no cell:
    their places, and the stage stops with the short type if one runs out.
    Each new register takes the free spare flop nearest its place. The cells
    then take spares in turn, those at late pins first, each the free spare of
-   its type nearest, summed over its nets, to the pins already fixed.
+   its type nearest, summed over its nets, to the pins already fixed. A net to
+   a pin in front of which a term goes, or to a new register's D pin, counts
+   four times, so that the last term before a register takes a spare beside
+   it.
 #. The spares' tied inputs and the moved pins are reconnected, the wires of
    every touched net are removed, and the router routes them again in the
    existing layout. Fill stays, and the power grid is not touched.
