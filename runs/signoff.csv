@@ -47,16 +47,16 @@ canopy_tse_x4,timed_endpoints,107680
 canopy_tse_x4,wire_length_um,912814
 canopy_tse_x4_metal,bench_gen_latency,7
 canopy_tse_x4_metal,bench_lane_gbps,188.82
-canopy_tse_x4_metal,cell_area_um2,18296.9
+canopy_tse_x4_metal,cell_area_um2,18268.3
 canopy_tse_x4_metal,core_area_um2,40464.9
 canopy_tse_x4_metal,die_area_um2,41571.5
 canopy_tse_x4_metal,excepted_endpoints,368
 canopy_tse_x4_metal,exceptions,16
-canopy_tse_x4_metal,hold_slack_ns,0.005761
+canopy_tse_x4_metal,hold_slack_ns,0.00536
 canopy_tse_x4_metal,max_delays_ns,12.0337
 canopy_tse_x4_metal,period_ns,0.6779
-canopy_tse_x4_metal,power_mw,254.636
-canopy_tse_x4_metal,setup_slack_ns,0.019533
-canopy_tse_x4_metal,synth_cells,103975
-canopy_tse_x4_metal,timed_endpoints,107668
-canopy_tse_x4_metal,wire_length_um,940485
+canopy_tse_x4_metal,power_mw,253.308
+canopy_tse_x4_metal,setup_slack_ns,0.02138
+canopy_tse_x4_metal,synth_cells,104410
+canopy_tse_x4_metal,timed_endpoints,107696
+canopy_tse_x4_metal,wire_length_um,914471
