@@ -16,20 +16,20 @@ canopy_tse,timed_endpoints,80946
 canopy_tse,wire_length_um,697513
 canopy_tse_eco,bench_gen_latency,7
 canopy_tse_eco,bench_lane_gbps,188.82
-canopy_tse_eco,cell_area_um2,13632.8
+canopy_tse_eco,cell_area_um2,13715
 canopy_tse_eco,core_area_um2,30338.1
 canopy_tse_eco,die_area_um2,31297.3
-canopy_tse_eco,eco_cells,662
+canopy_tse_eco,eco_cells,1242
 canopy_tse_eco,excepted_endpoints,364
 canopy_tse_eco,exceptions,16
-canopy_tse_eco,hold_slack_ns,0.005913
+canopy_tse_eco,hold_slack_ns,0.006765
 canopy_tse_eco,max_delays_ns,12.0337
 canopy_tse_eco,period_ns,0.6779
-canopy_tse_eco,power_mw,190.94
-canopy_tse_eco,setup_slack_ns,0.015775
-canopy_tse_eco,synth_cells,78107
-canopy_tse_eco,timed_endpoints,80949
-canopy_tse_eco,wire_length_um,667812
+canopy_tse_eco,power_mw,190.436
+canopy_tse_eco,setup_slack_ns,0.013734
+canopy_tse_eco,synth_cells,78219
+canopy_tse_eco,timed_endpoints,80970
+canopy_tse_eco,wire_length_um,730009
 canopy_tse_x4,bench_gen_latency,7
 canopy_tse_x4,bench_lane_gbps,188.82
 canopy_tse_x4,cell_area_um2,18268.3
