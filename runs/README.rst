@@ -259,3 +259,43 @@ figure was not read.
      - 263 router markers
      - not read
      - ``rtl_mend.rst``
+   * - mended_layouts (derivative)
+     - ``bdadb2a`` (layout of ``5884c89``)
+     - derivative on the mended RTL: whole sign-off, SIGNOFF PASS (28 passed), own checks and views pass
+     - +22.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers
+     - 18,268 (cells), 8,427 (macros)
+     - ``mended_layouts.rst``
+   * - mended_layouts (metal)
+     - ``1ed49d8``
+     - metal revision with the last term before each new register beside it: whole sign-off, SIGNOFF PASS (29 passed), own checks, proof and views pass
+     - +21.4
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers
+     - 18,268 (cells), 8,427 (macros)
+     - ``mended_layouts.rst``
+   * - mended_layouts (stall, first)
+     - ``1ed49d8``
+     - stall ECO with every signal net routed anew: whole sign-off stopped after electrical failed on one slew (320.3 ps against 320 ps)
+     - +8.1 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``mended_layouts.rst``
+   * - mended_layouts (stall)
+     - ``4d3613f`` (ECO of ``0cee6ea``)
+     - stall ECO with every signal net routed anew and slew repaired: whole sign-off, SIGNOFF PASS (29 passed), own checks, proof and views pass
+     - +13.7
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers
+     - 13,715 (cells), 6,320 (macros)
+     - ``mended_layouts.rst``

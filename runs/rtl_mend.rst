@@ -350,3 +350,7 @@ What was not run
   test runs on lane 0 alone, so the refusal needs a test on every lane;
 * gate simulation of the new tests on any netlist but the base's;
 * the cause of the base's higher clock skew (40.2 ps at SS).
+
+The stall revision, the derivative and the metal revision were closed
+later, each by a whole sign-off on the mended RTL
+(``mended_layouts.rst``).
