@@ -239,6 +239,10 @@ What was not run
 * release 3.0, which needs the four release runs at one commit;
 * a whole sign-off of the base and of the derivative on the testbench with
   the refusal test of every lane; the base's groups run in CI, and the
-  derivative's mutants were run alone on it;
+  derivative's mutants and both configurations' gatesim (24 of 24 items
+  each, at commit ``ba172fa``) were run alone on it;
 * the cause of the higher clock skew of the base (40.2 ps) and of the
   derivative (48.6 ps at SS, against 60 ps).
+
+CI's ``.ci/run`` of commit ``ba172fa`` passed in a fresh clone with an empty
+``HOME``, every sequence ending with exit 0, in 817 s.
