@@ -8,7 +8,6 @@
     "rtl/tse_ram_1p_256x64.sv",
     "rtl/tse_prbs_expand.sv",
     "rtl/tse_prbs_jump.sv",
-    "rtl/tse_gmp_step.sv",
     "rtl/tse_popcount.sv",
     "rtl/tse_calendar.sv",
     "rtl/tse_byte_packer.sv",
