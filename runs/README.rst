@@ -219,9 +219,9 @@ figure was not read.
      - 0 router markers
      - 18,297 (cells), 8,427 (macros)
      - ``x4_metal.rst``
-   * - release30
+   * - release30 (first attempt)
      - ``fa47538``
-     - release 3.0 in progress: the base's release run from a clean clone, record compared, SIGNOFF PASS (29 passed), own checks and views pass; the stall revision, derivative and metal revision not yet run
+     - release 3.0 begun before the RTL mends, stopped after one run: the base's release run from a clean clone, record compared, SIGNOFF PASS (29 passed), own checks and views pass; the stall revision, derivative and metal revision not yet run
      - +11.6 (base)
      - 0
      - +7.3 (FF, base)
@@ -299,3 +299,13 @@ figure was not read.
      - 0 router markers
      - 13,715 (cells), 6,320 (macros)
      - ``mended_layouts.rst``
+   * - release30
+     - ``ff92c44``
+     - release 3.0: the four release runs from a fresh clone, record compared, SIGNOFF PASS for each (29, 30, 29 and 30 passed), own checks, proofs and views pass; netlists and layouts byte for byte those of ``b15099a``
+     - +14.7 (base), +13.7 (stall), +22.5 (four lanes), +21.4 (metal)
+     - 0
+     - +6.9, +6.8, +5.4, +5.4 (FF)
+     - 0
+     - 0 router markers
+     - 13,654 (base cells), 13,715 (stall), 18,268 (four lanes and metal)
+     - ``release30.rst``
